@@ -74,9 +74,10 @@ west  ``s_axis_*``, ``clk_axis``, ``rst_axis_n``, at the mouth of    74    M4, M
       the channel between ``u_slice0`` and ``u_slice2``
 east  ``dac_*``, ``clk_core``, ``rst_core_n``, at the mouth of the   35    M4, M6
       channel between ``u_slice1`` and ``u_slice3``
-north ``ring_*``, ``epoch_strobe``, ``clk_ring``, ``rst_ring_n``,    101   M5, M7
-      at the spine's north end
-south ``scan_*`` at the spine's south end                            24    M5, M7
+north ``ring_*``, ``epoch_strobe``, ``clk_ring``, ``rst_ring_n``,    109   M5, M7
+      and ``scan_in[3:0]``, ``scan_out[3:0]``, at the spine's
+      north end
+south the other ``scan_*`` pins at the spine's south end             16    M5, M7
 ===== ============================================================== ===== =========
 
 Every data port is registered in the block on the rising edge of its clock.

@@ -906,12 +906,18 @@ west       ``s_axis_*``, ``clk_axis`` and ``rst_axis_n`` (74) at   M4 and M6
 east       ``dac_*``, ``clk_core`` and ``rst_core_n`` (35) at the  M4 and M6
            east channel's mouth
 north      ``ring_*``, ``epoch_strobe``, ``clk_ring`` and          M5 and M7
-           ``rst_ring_n`` (101) at the spine's north end
-south      ``scan_*`` (24) at the spine's south end                M5 and M7
+           ``rst_ring_n``, and bits 0 to 3 of ``scan_in`` and
+           ``scan_out`` (109), at the spine's north end
+south      the other ``scan_*`` pins (16) at the spine's south end M5 and M7
 ========== ======================================================= ===========
 
+Each slice's scan pins lie at the end of its pin edge nearer its own die edge,
+so the chains of ``u_slice0`` and ``u_slice1`` leave at the north end. Taken
+to the south end, 240 um away, two of them missed their 400 ps output budget
+by 55 ps (run top_signoff_1).
+
 Pins on two layers at two tracks each fit 18.2 pins per um, so the west mouth
-needs 4.1 um and the north end of the spine 5.5 um. The slice's pins lie about
+needs 4.1 um and the north end of the spine 6.0 um. The slice's pins lie about
 0.34 um apart along its edge.
 
 ----------------------------

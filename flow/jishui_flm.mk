@@ -27,12 +27,11 @@ TOP_GROWTH      ?= 1.16
 TOP_DENSITY      ?= 0.60
 TOP_SETUP_MARGIN ?= 40
 
-# Slice views from the slice's own flow. The Liberty is the slow corner's
-# timing model. Until it exists the paths into and out of the slices are
-# unconstrained, and the place reports say so.
+# Slice views from the slice's own routed database: the abstract and the slow
+# corner's timing model, which every placement stage reads
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/flm_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_BUILD)/flm_slice_slow.lib
-TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(wildcard $(TOP_SLICE_LIB))
+TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 
 # Slice power for the top's drop estimate, about 60 mA at 0.7 V
 TOP_SLICE_POWER_MW ?= 42
@@ -73,7 +72,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum | $(SYNTH_LIBS)
 # -----------------------------------------------------------------------------
 
 TOP_COMMON := flow/common/platform.tcl flow/common/platform.mk
-TOP_ENV     = REPORTS=$(TOP_REPORTS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(wildcard $(TOP_SLICE_LIB)) \
+TOP_ENV     = REPORTS=$(TOP_REPORTS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) \
               SCAN_CHAINS="$(TOP_SCAN_CHAIN)" SLICE_POWER_MW=$(TOP_SLICE_POWER_MW) CORNERS=SS
 TOP_PYTHON := $(TOP_OPENROAD) -python
 
@@ -115,10 +114,11 @@ $(TOP_REPORTS)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/image.tcl
 
 # Trees, repair and routing see the slow and the fast corner together, each
 # with the slice's timing model of that corner: setup is repaired at SS and
-# hold at FF. The hold margin covers, as in the slice, the few ps by which
-# flat timing reads hold worse than the slice's model.
+# hold at FF. The hold margin covers the 9 ps that hold lost from global
+# route to extraction (top_route_1, +0.9 ps at FF) and, as in the slice, the
+# few ps by which flat timing reads hold worse than the slice's model.
 TOP_CORNERS     := SS FF
-TOP_HOLD_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 20
 
 # Slice timing models by corner, each written in a session of its own
 TOP_SLICE_LIB_SS := $(TOP_SLICE_LIB)
@@ -137,13 +137,9 @@ TOP_SRAM_ADVANCE     ?= 50
 TOP_PORT_ADVANCE     ?= 25
 
 # Global route: share of each layer kept for the vias, and the worst setup
-# slack (ps) with which detailed routing may start. The scan outputs of the
-# north slices' core chains leave the die at the south end, 240 um from
-# their slices, and read about -85 ps there against their 400 ps budget
-# however they are buffered; the limit lets them through and stops a run
-# that misses by more.
+# slack (ps) with which detailed routing may start, as in the slice.
 TOP_LAYER_ADJUSTMENT  ?= 0.05
-TOP_ROUTE_SLACK_LIMIT ?= -150
+TOP_ROUTE_SLACK_LIMIT ?= -30
 
 TOP_LATE_SETTINGS = $(TOP_CORNERS) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLUSTER_SIZE) \
     $(TOP_CLUSTER_DIAMETER) $(TOP_SRAM_ADVANCE) $(TOP_PORT_ADVANCE) $(TOP_LAYER_ADJUSTMENT) $(TOP_ROUTE_SLACK_LIMIT)
@@ -255,10 +251,37 @@ $(TOP_REPORTS)/route.png: $(TOP_BUILD)/final.odb flow/common/picture.tcl
 	    openroad -no_init -no_splash -gui flow/common/picture.tcl)
 
 # -----------------------------------------------------------------------------
+# Hand-off views of the top
+# -----------------------------------------------------------------------------
+
+# Abstract, with the top's supply pins
+$(eval $(call stamp,$(TOP_BUILD)/lef.sum,$(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl $(TOP_COMMON),))
+
+$(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/lef.sum
+	$(call top_run,lef,env IN=$(TOP_BUILD)/final.odb LEF=$@.tmp $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl)
+	@mv $@.tmp $@
+
+# Timing models, each in a session with its corner alone
+define top_view
+$$(eval $$(call stamp,$(TOP_BUILD)/view_$(1).sum,$(TOP_BUILD)/final.odb $(TOP_BUILD)/final_$(1).spef \
+    $(TOP_FLOW)/views.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_SLICE_LIB_$(call top_tag,$(1))),))
+
+$(TOP_BUILD)/$(TOP)_$(1).lib: $(TOP_BUILD)/view_$(1).sum | $(LIBS_$(call top_tag,$(1)))
+	$$(call top_run,view_$(1),env IN=$(TOP_BUILD)/final.odb SPEF=$(TOP_BUILD)/final_$(1).spef \
+	    CORNERS=$(call top_tag,$(1)) SLICE_LIB=$(TOP_SLICE_LIB_$(call top_tag,$(1))) TOP_SDC=$(TOP_SDC) \
+	    VIEW_SDC=$(TOP_BUILD)/view_$(1).sdc LIBRARY=$(TOP)_$(1) LIB=$$@.tmp $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl)
+	@mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_view,$(corner))))
+
+TOP_LIBS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/$(TOP)_$(corner).lib)
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-final top-clean
+.PHONY: top-views top-synth top-floorplan top-pdn top-global-place top-place top-cts top-route top-final top-clean
 
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -268,6 +291,7 @@ top-place: $(TOP_BUILD)/placed.odb $(TOP_REPORTS)/placed.png $(TOP_REPORTS)/plac
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds $(TOP_REPORTS)/final.rpt $(TOP_REPORTS)/route.png
+top-views: top-final $(TOP_BUILD)/$(TOP).lef $(TOP_LIBS)
 top-clean:
 	rm -rf $(TOP_BUILD)
 

@@ -6,6 +6,7 @@
 # Run as: openroad -python -exit tests/check_floorplan.py --level slice --odb FILE ...
 
 import argparse
+import os
 import re
 import sys
 import tomllib
@@ -291,13 +292,26 @@ def check_chains(block, results, chains, through_blocks):
 # -----------------------------------------------------------------------------
 
 def check_utilization(block, results, band):
+    """Cells, taps and SRAMs against the slice rectangle, which is the die of the slice."""
+    die = box_of(block.getDieArea())
     core = box_of(block.getCoreArea())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in block.getInsts() if not is_filler(inst.getMaster()))
-    percent = 100.0 * used / core_area
+    percent = 100.0 * used / ((die[2] - die[0]) * (die[3] - die[1]))
+    of_core = 100.0 * used / ((core[2] - core[0]) * (core[3] - core[1]))
     low, high = band
-    results.item("floorplan/utilization", low <= percent <= high, f"{percent:.1f}% against {low:g} to {high:g}%")
+    results.item("floorplan/utilization", low <= percent <= high,
+                 f"{percent:.1f}% of the rectangle ({of_core:.1f}% of the core) against {low:g} to {high:g}%")
+
+
+def check_vt_share(block, results, limit):
+    """Share of SLVT cells among the standard cells, fill excluded."""
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not is_filler(inst.getMaster())]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL"))
+    percent = 100.0 * slvt / len(cells) if cells else 100.0
+    results.item("cells/slvt", bool(cells) and percent <= limit,
+                 f"{slvt} of {len(cells)} cells, {percent:.1f}% against {limit:g}%")
 
 
 def check_macros(block, results, halo_um, legal, outer_sides=None, pin_side_wanted=None):
@@ -421,8 +435,16 @@ def check_channels(block, results):
     negative = [name for name, gap in gaps.items() if gap < 0]
     results.many("channels/width", wide + negative, f"channels wider than {MAX_CHANNEL_UM:g} um or overlapping")
 
-    spine = min(boxes[name][0] for name in east) - max(boxes[name][2] for name in west)
-    print(f"note: spine {microns(block, spine):.2f} um wide")
+    spine_low = max(boxes[name][2] for name in west)
+    spine_high = min(boxes[name][0] for name in east)
+    spine_area = (spine_high - spine_low) * (die[3] - die[1])
+    in_spine = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                   for inst in block.getInsts()
+                   if inst.getMaster().getName() != SLICE_MASTER and not is_filler(inst.getMaster())
+                   and spine_low <= box_of(inst.getBBox())[0] and box_of(inst.getBBox())[2] <= spine_high)
+    results.item("spine/width", spine_high > spine_low,
+                 f"{microns(block, spine_high - spine_low):.3f} um, "
+                 f"{100.0 * in_spine / spine_area if spine_area > 0 else 0.0:.1f}% of it used over the die height")
 
 
 # -----------------------------------------------------------------------------
@@ -475,8 +497,20 @@ def perturb(block, kind):
     elif kind == "chain":
         flop = next(inst for inst in block.getInsts() if is_scan_flop(inst))
         flop.findITerm("SI").disconnect()
+    elif kind == "slvt":
+        db = block.getDb()
+        if db.findLib("asap7sc7p5t_28_SL_1x_220121a") is None:
+            home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+            odb.read_lef(db, f"{home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+        for inst in list(block.getInsts())[::2]:
+            name = inst.getMaster().getName()
+            flavour = block.getDb().findMaster(re.sub(r"_ASAP7_75t_[LR]$", "_ASAP7_75t_SL", name))
+            if flavour is not None and flavour.getName() != name and not is_filler(flavour):
+                inst.swapMaster(flavour)
     elif kind == "utilization":
+        die = block.getDieArea()
         core = block.getCoreArea()
+        block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx(), die.yMax()))
         block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax() + core.dx(), core.yMax()))
     else:
         raise SystemExit(f"unknown perturbation {kind}")
@@ -498,7 +532,8 @@ def main():
     parser.add_argument("--halo", nargs=2, type=float, metavar=("X", "Y"), help="SRAM halo in um, else MACRO_PLACE_HALO")
     parser.add_argument("--legal", action="store_true",
                         help="the database is legalized, so every cell must keep out of the halos; else rows and fixed cells only")
-    parser.add_argument("--perturb", help="orientation, keepout, pin_side, layer, scan_flop, chain or utilization")
+    parser.add_argument("--slvt", type=float, help="largest SLVT share of the cells in percent")
+    parser.add_argument("--perturb", help="orientation, keepout, pin_side, layer, scan_flop, chain, slvt or utilization")
     args = parser.parse_args()
 
     results = Results()
@@ -524,6 +559,11 @@ def main():
         halo = [float(value) for value in settings["MACRO_PLACE_HALO"].split()[:2]]
     if halo is None and "keepout_x" in settings and "keepout_y" in settings:
         halo = [float(settings["keepout_x"]), float(settings["keepout_y"])]
+
+    if args.slvt is not None:
+        check_vt_share(block, results, args.slvt)
+    else:
+        results.item("cells/slvt", False, "no SLVT limit given")
 
     if args.level == "slice":
         if args.util:

@@ -24,9 +24,9 @@ def check(case, *extra, level="slice"):
     built = openroad("tests/build_case.py", CASES / f"{case}.json", database)
     assert built.returncode == 0, built.stdout + built.stderr
     if level == "slice":
-        settings = ["--settings", CASES / "small_slice.mk", "--limits", "signoff/flm_slice.limits.toml", "--util", 20, 30]
+        settings = ["--settings", CASES / "small_slice.mk", "--limits", "signoff/flm_slice.limits.toml", "--util", 20, 30, "--slvt", 20]
     else:
-        settings = ["--settings", CASES / "small_top.mk", "--limits", "signoff/jishui_flm.limits.toml"]
+        settings = ["--settings", CASES / "small_top.mk", "--limits", "signoff/jishui_flm.limits.toml", "--slvt", 20]
     return openroad("tests/check_floorplan.py", "--level", level, "--odb", database, *settings, "--legal", *extra)
 
 
@@ -60,6 +60,7 @@ def test_bad_case_fails():
     ("scan_flop", "scan/flops"),
     ("chain", "scan/chain/0"),
     ("utilization", "floorplan/utilization"),
+    ("slvt", "cells/slvt"),
 ])
 def test_perturbed_copy_fails(kind, fails):
     run = check("small_slice", "--perturb", kind)

@@ -22,10 +22,11 @@ SLICE_ABC_SCRIPT ?= abc_area.script
 
 # Outline: 56% routed utilization, with the growth from the scan netlist to
 # routing (tree, repair and routing buffers). With the carry-save Farrow,
-# growth 1.20 placed the slice at 47.0%, so repair adds little and 1.08
-# leaves about 52% placed for the tree, hold buffers and routing.
+# growth 1.20 placed the slice at 47.0%; 1.08 routed it at 53.1%, since the
+# tree, hold buffers and routing added only about 2% to the scan netlist
+# (slice_route_1), so 1.02 routes it at about 56%.
 SLICE_UTILIZATION ?= 0.56
-SLICE_GROWTH      ?= 1.08
+SLICE_GROWTH      ?= 1.02
 
 # Placement density and repair margin
 SLICE_DENSITY      ?= 0.62
@@ -123,10 +124,12 @@ slice-clean:
 # -----------------------------------------------------------------------------
 
 # Trees, repair and routing see the slow and the fast corner together: setup
-# is repaired at SS and hold at FF. The hold margin covers the few ps by which
-# flat timing at the top reads hold inside a block worse than alone.
+# is repaired at SS and hold at FF. The hold margin covers the 6.5 ps that
+# hold lost from global route to extraction (slice_signoff_1, +3.5 ps at a
+# scan input) and the few ps by which flat timing at the top reads hold
+# inside a block worse than alone.
 SLICE_CORNERS      := SS FF
-SLICE_HOLD_MARGIN  ?= 10
+SLICE_HOLD_MARGIN  ?= 16
 
 # Leaf clusters of about 20 flip-flops within 20 um, and the SRAM clock pins
 # taken this far ahead of the registers that drive their inputs (ps, SS)

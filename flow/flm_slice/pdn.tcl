@@ -20,12 +20,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails (28 ohm/um) drop 0.2 mV between M5 straps. The pitch stays
 # at 5.4 um, because the top joins the slice only where its M7 straps cross
 # M6, and that share of the drop is the top's.
+#
+# The worst drop of the first routed slice (0.94%, slice_signoff_1) lay at the
+# SRAM clock buffers at the west end of the rows beside lanes 0 and 1, where
+# the rows start at x = 11.4 um and the nearest M5 pair stood at 16.5 um, so
+# that the rail stub was fed from one end only. An offset of 1.2 um puts a
+# pair at 12.0 um, over the first sites east of the lane 0 and 1 SRAMs, and
+# at 22.8 um, over the first sites east of the lane 2 SRAM's keep-out.
 
 # Standard-cell grid
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

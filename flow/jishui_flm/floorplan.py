@@ -53,7 +53,9 @@ SRAM_BACK_GAP     = 1.08     # um, SRAM back to slice edge, for the slice's M4 p
 SRAM_PIN_STRIP    = 7.56     # um beside the SRAM pins, for its logic and the routes past it
 SUPPLY_PAIR       = 0.80     # um, one M6 VDD/VSS pair with its spacing
 MARGIN_ROWS       = 2
-TRACK_SHIFT       = 0.192    # um, the most that track alignment moves a macro up
+TRACK_SHIFT       = 0.432    # um, the most that fin and track alignment move a slice up
+FIN_PITCH         = 0.027    # um, the fin grid on which each slice stands
+SLICE_EDGE_SITES  = 2        # sites between the spine's rows and a slice's edge
 RAIL_GAP          = 0.10     # um from a channel's outer rail to the slice
 TAP_DISTANCE      = 25
 
@@ -189,8 +191,11 @@ tracks = {name: horizontal_tracks(name) for name in ("M4", "M6")}
 off_track = []
 
 
-def place(instance, x, y, orientation):
-    """Place an instance at or above y with its M4 and M6 signal pins on the top's tracks."""
+def place(instance, x, y, orientation, row_grid=None):
+    """Place an instance at or above y with its M4 and M6 signal pins on the top's tracks,
+    and, given row_grid (um), with its origin on a multiple of it."""
+    if row_grid is not None:
+        y = snap_up(y, row_grid)
     instance.setOrient(orientation)
     instance.setLocation(to_dbu(x), to_dbu(y))
     centres = {}
@@ -202,9 +207,11 @@ def place(instance, x, y, orientation):
         if len(used) == 1 and used <= set(tracks) and not used <= set(centres):
             centres[used.pop()] = terminal.getBBox().yCenter()
 
+    step = to_dbu(row_grid) if row_grid is not None else 1
+
     def shift_for(names):
-        period = math.lcm(*(tracks[name][1] for name in names)) if names else 1
-        return next((delta for delta in range(period)
+        period = math.lcm(step, *(tracks[name][1] for name in names)) if names else step
+        return next((delta for delta in range(0, period, step)
                      if all((centres[name] + delta - tracks[name][0]) % tracks[name][1] == 0
                             for name in names)), None)
 
@@ -221,14 +228,24 @@ def place(instance, x, y, orientation):
 # South slices on the die's south edge, then the channel's rows, then the
 # north slices. The channel's outer rails stay RAIL_GAP clear of the slices,
 # so that their vias up to the M5 straps fit below the slices' obstructions.
+#
+# The spine's rows end two sites short of each slice's spine edge, so that
+# no top cell abuts a slice cell. Abutting there, the fins of the two rows
+# met with a step and broke FIN.AUX.1, FIN.S.1, FIN.W.1 and FIN.W.1a, and
+# the rails' vias M2.S.6 and V1.S.2 (top_signoff_1). Two sites keep the edge
+# gates of both cells 108 nm apart, beyond the 100 nm within which GATE.S.1
+# wants the exact 54 nm pitch. Each slice also stands on the 27 nm fin grid,
+# with its M4 pins on the top's 48 nm tracks, so the origin moves in steps of
+# 0.432 um at most.
 orientations = ["R0", "MY", "MX", "R180"]
-place(slices[2], west_x, 0.0, orientations[2])
-place(slices[3], east_x, 0.0, orientations[3])
+fin_pitch = FIN_PITCH
+place(slices[2], west_x, 0.0, orientations[2], fin_pitch)
+place(slices[3], east_x, 0.0, orientations[3], fin_pitch)
 south_top = to_um(max(slices[2].getBBox().yMax(), slices[3].getBBox().yMax()))
 channel_low = snap_up(south_top + RAIL_GAP, row_height)
 channel_high = channel_low + channel_rows * row_height
-place(slices[0], west_x, channel_high + RAIL_GAP, orientations[0])
-place(slices[1], east_x, channel_high + RAIL_GAP, orientations[1])
+place(slices[0], west_x, channel_high + RAIL_GAP, orientations[0], fin_pitch)
+place(slices[1], east_x, channel_high + RAIL_GAP, orientations[1], fin_pitch)
 north_bottom = to_um(min(slices[0].getBBox().yMin(), slices[1].getBBox().yMin()))
 channel_height = north_bottom - south_top
 
@@ -267,31 +284,49 @@ for name in ("M1", "M2", "M3", "M4", "M5", "M6"):
 # Rows, taps and halos
 # -----------------------------------------------------------------------------
 
-# Rows are cut exactly at the slices, which face the spine with their pins on
-# M4, and cut around each SRAM with its halo, which reaches the slice behind it.
+# Rows are cut at the slices, which face the spine with their pins on M4:
+# two sites short of each spine edge, and RAIL_GAP short of each slice's
+# north and south edges, so that no rail or its vias reach under a slice.
+# They are cut around each SRAM with its halo, which reaches the slice behind
+# it.
 tcl("cut_rows -halo_width_x 0 -halo_width_y 0")
 keepouts = []
+edge_gap = to_dbu(SLICE_EDGE_SITES * site_width)
+for instance in slices:
+    box = instance.getBBox()
+    keepouts.append((box.xMin() - edge_gap, box.yMin() - to_dbu(RAIL_GAP),
+                     box.xMax() + edge_gap, box.yMax() + to_dbu(RAIL_GAP)))
 for instance in srams:
     box = instance.getBBox()
     keepouts.append((box.xMin() - to_dbu(SRAM_HALO), box.yMin() - to_dbu(SRAM_HALO),
                      to_dbu(east_x), box.yMax() + to_dbu(SRAM_HALO)))
-for row in list(block.getRows()):
+
+
+def cut_row(row, x_low, x_high):
+    """Replace a row by its pieces outside [x_low, x_high], on its own sites."""
     box = row.getBBox()
-    for x_low, y_low, x_high, y_high in keepouts:
-        if box.yMin() >= y_high or box.yMax() <= y_low:
-            continue
-        if box.xMin() >= x_high or box.xMax() <= x_low:
-            continue
-        site_dbu = row.getSite().getWidth()
-        pieces = [(box.xMin(), x_low), (x_high, box.xMax())]
-        for index, (start, end) in enumerate(pieces):
-            start = box.xMin() + math.ceil((start - box.xMin()) / site_dbu) * site_dbu
-            count = (end - start) // site_dbu
-            if count > 0:
-                odb.dbRow_create(block, f"{row.getName()}_{index}", row.getSite(), start, box.yMin(),
-                                 row.getOrient(), "HORIZONTAL", count, site_dbu)
-        odb.dbRow_destroy(row)
-        break
+    site_dbu = row.getSite().getWidth()
+    pieces = [(box.xMin(), x_low), (x_high, box.xMax())]
+    for index, (start, end) in enumerate(pieces):
+        start = box.xMin() + math.ceil((start - box.xMin()) / site_dbu) * site_dbu
+        count = (end - start) // site_dbu
+        if count > 0:
+            odb.dbRow_create(block, f"{row.getName()}_{index}", row.getSite(), start, box.yMin(),
+                             row.getOrient(), "HORIZONTAL", count, site_dbu)
+    odb.dbRow_destroy(row)
+
+
+changed = True
+while changed:
+    changed = False
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        hit = next(((x_low, x_high) for x_low, y_low, x_high, y_high in keepouts
+                    if box.yMin() < y_high and box.yMax() > y_low
+                    and box.xMin() < x_high and box.xMax() > x_low), None)
+        if hit is not None:
+            cut_row(row, *hit)
+            changed = True
 
 tcl(f"tapcell -distance {TAP_DISTANCE} -tapcell_master $::env(TAP_CELL) "
     f"-endcap_master $::env(TAP_CELL) -halo_width_x 0 -halo_width_y 0")

@@ -25,3 +25,9 @@ set_top_layers
 
 # Stages after the tree set ::clock_tree_built before this file
 read_sdc $::env(TOP_SDC)
+
+# Flow-only slew limit, 40 ps inside sign-off's 320 ps at SS: the routed wires
+# of each seg_wr_data bit, which reaches all four slices, read 339 ps at
+# sign-off where the placement estimate had passed (top_signoff_1). The SDC
+# itself sets no transition limit.
+set_max_transition 280 [current_design]

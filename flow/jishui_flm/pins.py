@@ -6,8 +6,14 @@
 # Ports enter where their logic sits:
 #   west mouth   ingress (s_axis_) with clk_axis and rst_axis_n, between slice0 and slice2
 #   east mouth   DAC (dac_) with clk_core and rst_core_n, between slice1 and slice3
-#   north spine  ring (ring_) and epoch (epoch_) with clk_ring and rst_ring_n
-#   south spine  scan (scan_), free of functional pins, next to the slices' scan pins
+#   north spine  ring (ring_) and epoch (epoch_) with clk_ring and rst_ring_n,
+#                and the scan chains of the north slices (scan_in and scan_out
+#                bits 0 to 3: slice0 and slice1)
+#   south spine  the other scan ports (scan_), free of functional pins
+# Each slice's scan pins lie at the end of its pin edge that is nearer its
+# own die edge, so a north slice's chains leave at the north end. Taken to
+# the south end, 240 um away, scan_out[0] and scan_out[2] missed their 400 ps
+# output budget by 55 ps (top_signoff_1).
 # The core and axis clocks enter at the channel mouths, which lie at the die's
 # mid-height and so are the closest edge points to the die centre, where the
 # slices' clock pins and the adder tree meet. Each clock pin is the middle pin
@@ -26,8 +32,8 @@ import re
 SIDES = {
     "west":  (r"^s_axis_", ["clk_axis", "rst_axis_n"]),
     "east":  (r"^dac_", ["clk_core", "rst_core_n"]),
-    "north": (r"^(ring_|epoch_)", ["clk_ring", "rst_ring_n"]),
-    "south": (r"^scan_", []),
+    "north": (r"^(ring_|epoch_|scan_(in|out)\[[0-3]\]$)", ["clk_ring", "rst_ring_n"]),
+    "south": (r"^scan_(?!(in|out)\[[0-3]\]$)", []),
 }
 
 LAYERS = {
