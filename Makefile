@@ -108,9 +108,9 @@ ci: ci-function slice-ci $(TOP_CI) ci-early ci-floorplan ci-model
 
 ci-function:
 	signoff lock
-	signoff run signoff/jishui_flm.toml --only lock,design,bench,mutants \
+	signoff run signoff/jishui_flm.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm
-	signoff run signoff/flm_slice.toml --only lock,design,bench,mutants \
+	signoff run signoff/flm_slice.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_flm_slice
 
 ci-early: slice-global-place top-synth
@@ -132,7 +132,7 @@ ci-floorplan: slice-global-place
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 ci-model:
-	python3 -m pytest -q model/test_flm_model.py tests/test_checks.py
+	python3 -m pytest -q model/test_flm_model.py tests/test_checks.py tests/test_flat_timing.py
 
 clean:
 	rm -rf $(BUILD)/*

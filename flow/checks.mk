@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # checks.mk
-# Scan shift and four-state simulations of both levels
+# Scan shift, four-state and flat timing checks
 # -----------------------------------------------------------------------------
 
 CHECKS_BUILD  := $(BUILD)/checks
@@ -47,4 +47,25 @@ four-state:
 
 # Both checks on small and faulty inputs, each expected to fail where it should
 checks-test:
-	python3 -m pytest -q tests/test_checks.py
+	python3 -m pytest -q tests/test_checks.py tests/test_flat_timing.py
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
+
+# Routed netlists and parasitics of both levels as they stand, with one sta
+# session for each mode and corner. Only the Liberty files are unpacked here.
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so in scan_shift the lane registers would go untimed. The scan enable
+# is left free there instead, which times the shift and the capture paths
+# together at the shift clocks.
+FLAT_TIMING_MODES   ?= func,scan_shift
+FLAT_TIMING_CORNERS ?= slow,fast
+
+.PHONY: flat-timing
+
+flat-timing: $(LIBS_SS) $(LIBS_FF)
+	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing \
+	    --top-netlist $(BUILD)/jishui_flm/final.v --slice-netlist $(BUILD)/flm_slice/final.v \
+	    --top-spef-dir $(BUILD)/jishui_flm --slice-spef-dir $(BUILD)/flm_slice \
+	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --free-port scan_shift=scan_en

@@ -115,10 +115,11 @@ $(TOP_REPORTS)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/image.tcl
 # Trees, repair and routing see the slow and the fast corner together, each
 # with the slice's timing model of that corner: setup is repaired at SS and
 # hold at FF. The hold margin covers the 9 ps that hold lost from global
-# route to extraction (top_route_1, +0.9 ps at FF) and, as in the slice, the
-# few ps by which flat timing reads hold worse than the slice's model.
+# route to extraction (top_route_1, +0.9 ps at FF against the slice's model)
+# and the 12 ps by which flat timing read the same capture registers of the
+# adder tree worse than the model (-11.2 ps at FF).
 TOP_CORNERS     := SS FF
-TOP_HOLD_MARGIN ?= 20
+TOP_HOLD_MARGIN ?= 25
 
 # Slice timing models by corner, each written in a session of its own
 TOP_SLICE_LIB_SS := $(TOP_SLICE_LIB)

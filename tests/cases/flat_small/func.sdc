@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# func.sdc
+# Functional constraints of the small top
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 500 [get_ports clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+set_input_delay  -clock clk -max 100 [get_ports data_in]
+set_input_delay  -clock clk -min 200 [get_ports data_in]
+set_output_delay -clock clk -max 100 [get_ports data_out]
+set_output_delay -clock clk -min 0   [get_ports data_out]
