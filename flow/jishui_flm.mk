@@ -115,11 +115,13 @@ $(TOP_REPORTS)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/image.tcl
 # Trees, repair and routing see the slow and the fast corner together, each
 # with the slice's timing model of that corner: setup is repaired at SS and
 # hold at FF. The hold margin covers the 9 ps that hold lost from global
-# route to extraction (top_route_1, +0.9 ps at FF against the slice's model)
-# and the 12 ps by which flat timing read the same capture registers of the
-# adder tree worse than the model (-11.2 ps at FF).
+# route to extraction (top_route_1, +0.9 ps at FF against the slice's model).
+# A margin of 25 ps, which also covered the 12 ps by which flat timing read
+# the slices' outputs worse than the model, took every top path along and
+# stopped the tree stage at the buffer limit (RSZ-0060, 2,416 buffers), so
+# that share is taken on the slices' outputs alone (set_repair_margins).
 TOP_CORNERS     := SS FF
-TOP_HOLD_MARGIN ?= 25
+TOP_HOLD_MARGIN ?= 12
 
 # Slice timing models by corner, each written in a session of its own
 TOP_SLICE_LIB_SS := $(TOP_SLICE_LIB)

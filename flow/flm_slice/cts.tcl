@@ -13,6 +13,48 @@ set_slice_layers
 read_sdc $::env(SLICE_SDC)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Input port registers at their pins
+# -----------------------------------------------------------------------------
+
+# Every input port is registered next to its pin. The placer pulled
+# chip_wr_lane_pin[0], which feeds all three lanes, 44 um inside, where its
+# clock hung on a stub of the pin-edge cluster and saw 60.3 ps of slew at TT
+# against the 60 ps limit. A port register (a _pin register that is the
+# port's only load, through its buffers) farther than the reach moves beside
+# its pin, and the rows are legalized again.
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nets [list [$bterm getNet]]
+    set registers {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend registers $iterm
+            }
+        }
+    }
+    if {[llength $registers] != 1} continue
+    set inst [[lindex $registers 0] getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || ![string match *_pin* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {(abs($px - $x) + abs($py - $y)) / double($dbu) <= $::env(SLICE_PORT_REACH)} continue
+    $inst setLocation [expr {$px - round(4.0 * $dbu) - [$master getWidth]}] $py
+    puts "Port register [$inst getName] moved beside [$bterm getName]"
+    incr moved
+}
+if {$moved} { detailed_placement }
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -61,7 +103,6 @@ clock_tree_synthesis \
 # leaves about 50 um of wire on the clock pin: a slow edge there, and a heavy
 # clock pin in the slice's timing model. A buffer beside each pin drives that
 # wire instead.
-set dbu [$block getDbUnitsPerMicron]
 foreach port {clk_core clk_axis} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$box xMin] - round(2.0 * $dbu)) / double($dbu)}]

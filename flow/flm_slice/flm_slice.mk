@@ -131,10 +131,12 @@ slice-clean:
 SLICE_CORNERS      := SS FF
 SLICE_HOLD_MARGIN  ?= 16
 
-# Leaf clusters of about 20 flip-flops within 20 um, and the SRAM clock pins
+# Leaf clusters of about 20 flip-flops within 20 um, input port registers
+# within 20 um of their pins, and the SRAM clock pins
 # taken this far ahead of the registers that drive their inputs (ps, SS)
 SLICE_CLUSTER_SIZE     ?= 20
 SLICE_CLUSTER_DIAMETER ?= 20
+SLICE_PORT_REACH       ?= 20
 SLICE_SRAM_ADVANCE     ?= 50
 
 # Global route: share of each layer kept for the grid and the vias, and the
@@ -142,7 +144,7 @@ SLICE_SRAM_ADVANCE     ?= 50
 SLICE_LAYER_ADJUSTMENT  ?= 0.25
 SLICE_ROUTE_SLACK_LIMIT ?= -20
 
-export SLICE_HOLD_MARGIN SLICE_CLUSTER_SIZE SLICE_CLUSTER_DIAMETER SLICE_SRAM_ADVANCE
+export SLICE_HOLD_MARGIN SLICE_CLUSTER_SIZE SLICE_CLUSTER_DIAMETER SLICE_PORT_REACH SLICE_SRAM_ADVANCE
 export SLICE_LAYER_ADJUSTMENT SLICE_ROUTE_SLACK_LIMIT
 
 # Hand-off views by sign-off's corner names, each from its own Liberty tag
@@ -172,7 +174,8 @@ endef
 
 $(eval $(call slice_late_stage,cts,$(SLICE_BUILD)/placed.odb,$(SLICE_FLOW)/cts.tcl, \
     $(SLICE_SDC) $(SLICE_FLOW)/report.tcl $(SLICE_FLOW)/clock.tcl, \
-    $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_CLUSTER_SIZE) $(SLICE_CLUSTER_DIAMETER) $(SLICE_SRAM_ADVANCE)))
+    $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_CLUSTER_SIZE) $(SLICE_CLUSTER_DIAMETER) $(SLICE_PORT_REACH) \
+    $(SLICE_SRAM_ADVANCE)))
 $(eval $(call slice_late_stage,route,$(SLICE_BUILD)/cts.odb,$(SLICE_FLOW)/route.tcl, \
     $(SLICE_SDC) $(SLICE_FLOW)/report.tcl, \
     $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SLACK_LIMIT), \

@@ -204,6 +204,7 @@ global_connect
 # The port budgets now count from the mean arrival of the registers
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set_repair_margins
 
 # The scan enable is left free here, so that shift paths get hold repair too.
 # Sign-off times each mode with its own case analysis.

@@ -31,3 +31,12 @@ read_sdc $::env(TOP_SDC)
 # sign-off where the placement estimate had passed (top_signoff_1). The SDC
 # itself sets no transition limit.
 set_max_transition 280 [current_design]
+
+# Repair margin on the slices' outputs, for the repair stages only. Flat
+# timing read hold from the slices' output registers into the adder tree's
+# capture registers 12 ps worse than the slice's model did (-11.2 ps against
+# +0.9 ps at FF, top_route_1), so the model's early arcs get 5% more derate
+# than the SDC's, about 10 ps on a 210 ps clock-to-output at FF.
+proc set_repair_margins {} {
+    set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == flm_slice" *]
+}

@@ -5,6 +5,7 @@
 
 set ::clock_tree_built 1
 source flow/jishui_flm/late_setup.tcl
+set_repair_margins
 
 # Shift paths keep their hold repair, as in the tree stage
 unset_case_analysis [get_ports scan_en]
