@@ -853,14 +853,16 @@ to ``SDFHx1`` adds, A_tap is the tap cells' area and g is the cell area that
 placement, the clock tree and routing add. The floorplan script measures
 A_syn and A_scan on the synthesized netlist. The trial synthesis gives
 52,698 cells and A_syn = 6,206 um2 of standard cells, 1.9 times the plan's
-first estimate of 28,000 cells at 0.11 um2. With g = 8%, which leaves placement
-at 51.5% for the tree, hold buffers and routing, the outline is 98.064 um by
-146.880 um (run slice_place_4).
+first estimate of 28,000 cells at 0.11 um2. The first routed slice, built
+with g = 8% on a 98.064 um by 146.880 um outline, read 53.1%, because the
+tree, hold buffers and routing added only about 2% to the scan netlist (run
+slice_route_1). With g = 2% the outline is 95.472 um by 143.100 um
+(13,662 um2), which routes at 56.9% (run slice_route_2).
 
 The width is snapped to 0.432 um, which is on both the site and the M5 grid,
 and the height to pairs of rows (0.54 um). CI holds the slice after global
-placement to 50 to 54%, around the trial run's 51.6%. The 1.2 GHz revision may
-add about one point on the same outline.
+placement to 52 to 56%, around the 54.1% of that outline. The 1.2 GHz
+revision may add about one point on the same outline.
 
 11.3 SRAMs in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -935,6 +937,13 @@ is shared as 1% in the slice and 2% at the top. Each SRAM is assumed to draw
 1.2 / 1.152 = 1.042 times the power at the same activity. A base drop of at
 most 0.96% in the slice and 1.92% at the top would still pass after the ECO,
 so the base grid is built to 0.9% and 1.8%, which become 0.94% and 1.88%.
+
+The slice's M5 straps are 0.12 um wide, in pairs every 5.4 um, and its M6
+straps 0.288 um. The first routed slice dropped 0.94% at the SRAM clock
+buffers, where the rows beside lanes 0 and 1 begin at x = 11.4 um and the
+nearest M5 pair stood 5 um away. With the pairs offset to 1.2 um, one pair
+falls on the first sites east of each SRAM's keep-out, and the drop is 0.44%
+(run slice_signoff_2).
 
 ---------------
 13. Clock trees

@@ -35,8 +35,10 @@ set_max_transition 280 [current_design]
 # Repair margin on the slices' outputs, for the repair stages only. Flat
 # timing read hold from the slices' output registers into the adder tree's
 # capture registers 12 ps worse than the slice's model did (-11.2 ps against
-# +0.9 ps at FF, top_route_1), so the model's early arcs get 5% more derate
-# than the SDC's, about 10 ps on a 210 ps clock-to-output at FF.
+# +0.9 ps at FF, top_route_1), and the same paths lost 9 ps of hold from
+# global route to extraction, which the hold margin covers for every path.
+# The model's early arcs get 10% more derate than the SDC's, about 21 ps on a
+# 210 ps clock-to-output at FF, so that these paths keep about 10 ps flat.
 proc set_repair_margins {} {
-    set_timing_derate -early -cell_delay 0.90 [get_cells -filter "ref_name == flm_slice" *]
+    set_timing_derate -early -cell_delay 0.85 [get_cells -filter "ref_name == flm_slice" *]
 }
