@@ -56,9 +56,9 @@ checks-test:
 # Routed netlists and parasitics of both levels as they stand, with one sta
 # session for each mode and corner. Only the Liberty files are unpacked here.
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, so in scan_shift the lane registers would go untimed. The scan enable
-# is left free there instead, which times the shift and the capture paths
-# together at the shift clocks.
+# at 1, so in scan_shift the lane registers would go untimed. There each
+# gate's own test enable pin is set to 0, which leaves its enable free and
+# lets the clock through. scan_en and scan_mode stay at 1 everywhere else.
 FLAT_TIMING_MODES   ?= func,scan_shift
 FLAT_TIMING_CORNERS ?= slow,fast
 
@@ -68,4 +68,4 @@ flat-timing: $(LIBS_SS) $(LIBS_FF)
 	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing \
 	    --top-netlist $(BUILD)/jishui_flm/final.v --slice-netlist $(BUILD)/flm_slice/final.v \
 	    --top-spef-dir $(BUILD)/jishui_flm --slice-spef-dir $(BUILD)/flm_slice \
-	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --free-port scan_shift=scan_en
+	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --gate-test-pin scan_shift=ICG*:SE

@@ -95,3 +95,61 @@ point, and the static drop of 0.94%, which meets the 1% limit but not the
 0.9% that the base grid is built to. Three mutants survived the slice's draw,
 each changing only SRAM writes to a word that is rewritten before any valid
 window reads it, or keeping a lane clock running (power only).
+
+=====================
+Slice route, 2 and 3
+=====================
+
+5. Outline and grid
+-------------------
+
+slice_route_2 rebuilt the slice on an outline growth of 1.02 instead of
+1.08, with the core grid's M5 pairs offset to 1.2 um and a hold margin of
+16 ps in place of 10 (commit fa1f79d, ``make slice-views THREADS=8``). The
+outline came to 95.472 um by 143.100 um. Routing ended with no violation and
+no overflow in 34 minutes. Its sign-off run, slice_signoff_2, failed two
+checks::
+
+   fail slew/func/TT: 60.255 ps (at most 60), chip_wr_lane_pin[0]$_DFF_P_/CLK; 1 of 5132 pins over
+   fail core_area_um2: 13610, recorded as 14351 (within 287)
+
+The record check compared the new outline with slice_signoff_1's row, as it
+should. The clock-pin slew was real. The placer had pulled the port
+register ``chip_wr_lane_pin[0]``, which feeds all three lanes, 44 um inside
+the slice, and the tree hung it on a stub of the leaf net at the pin edge.
+The placement estimate had not shown the slow edge. The tree stage now
+moves each input port register that is its port's only load and stands more
+than 20 um from its pin beside the pin, and legalizes the rows
+(``chip_wr_lane_pin[0]`` and ``[1]``). A first attempt that hung far sinks
+on other leaf nets of the tree found no leaf buffer within reach and was
+dropped, as was a routed-database repair whose incremental detailed route
+crashed.
+
+6. Result
+---------
+
+slice_route_3 (commit d795c8d) and its sign-off run slice_signoff_3 gave
+SIGNOFF PASS with every check, and the record row in ``runs/signoff.csv``
+was written from it. The table compares the three routed slices.
+
+============================== ============== ============== ==============
+Figure                         slice_route_1  slice_route_2  slice_route_3
+============================== ============== ============== ==============
+Outline (um)                   98.06 x 146.88 95.47 x 143.10 95.47 x 143.10
+Utilization of the rectangle   53.1%          56.9%          56.9%
+Setup WNS, SS (sign-off)       +20.8 ps       +17.6 ps       +19.7 ps
+Hold WNS, FF (sign-off)        +3.1 ps        +6.2 ps        +6.9 ps
+Static drop, VDD               0.94%          0.44%          0.44%
+Clock-pin slew, TT             38.4 ps        60.3 ps        44.2 ps
+Clock skew (sign-off)          38.4 ps        50.2 ps        44.3 ps
+Power (workload)               52.3 mW        52.6 mW        52.5 mW
+Cells (with hold buffers)      53,724         55,548         55,451
+Detailed-route violations      0              0              0
+Verdict                        PASS           FAIL           PASS
+============================== ============== ============== ==============
+
+The drop fell to half because the worst point of slice_route_1, the SRAM
+clock buffers at the west end of the rows beside lanes 0 and 1, now has an
+M5 pair over the rows' first sites. The excerpts are
+``runs/excerpts/slice_route_2.rpt``, ``slice_route_3.rpt``,
+``slice_signoff_2.txt`` and ``slice_signoff_3.txt``.

@@ -60,7 +60,11 @@ puts "flat: parasitics read after [elapsed] s"
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-foreach port $free_ports { unset_case_analysis [get_ports $port] }
+foreach {pattern pin} $gate_pins {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ $pattern"] {
+        set_case_analysis 0 [get_pins [get_full_name $cell]/$pin]
+    }
+}
 puts "flat: constraints read after [elapsed] s"
 
 set report [open $report_file w]
@@ -317,7 +321,7 @@ def session_script(session, arguments):
         "top_spef": tcl_word(session["top_spef"]),
         "block_spef": tcl_word(session["slice_spef"]),
         "sdc_file": tcl_word(session["sdc"]),
-        "free_ports": "[list " + " ".join(tcl_word(port) for port in session["free_ports"]) + "]",
+        "gate_pins": "[list " + " ".join(tcl_word(word) for pair in session["gate_pins"] for word in pair) + "]",
         "report_file": tcl_word(session["report"]),
         "paths_file": tcl_word(session["paths"]),
         "mode": tcl_word(session["mode"]),
@@ -508,8 +512,8 @@ def plan_session(mode, corner, arguments, folder):
         "slice_spef": spef_for(corner, corner_files(arguments.slice_spef, "--slice-spef"),
                                arguments.slice_spef_dir).resolve(),
         "sdc": (Path(arguments.sdc_dir) / f"{mode}.sdc").resolve(),
-        "free_ports": [port for entry in arguments.free_port or []
-                       for port_mode, _, port in [entry.partition("=")] if port_mode == mode],
+        "gate_pins": [tuple(value.split(":", 1)) for entry in arguments.gate_test_pin or []
+                      for gate_mode, _, value in [entry.partition("=")] if gate_mode == mode],
         "script": folder / f"{mode}_{corner}.tcl",
         "log": folder / f"{mode}_{corner}.log",
         "report": folder / f"{mode}_{corner}.rpt",
@@ -626,8 +630,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=MAX_JOBS, help=f"sessions at once, at most {MAX_JOBS}")
     parser.add_argument("--threads", type=int, default=1, help="sta threads a session")
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--free-port", action="append", metavar="MODE=PORT",
-                        help="a port whose case analysis is lifted after the mode's SDC, repeatable")
+    parser.add_argument("--gate-test-pin", action="append", metavar="MODE=CELLS:PIN",
+                        help="clock gates (library cell pattern) whose test enable pin is set to 0 "
+                             "in that mode, so that sta passes their clock; repeatable")
     arguments = parser.parse_args()
 
     if not 1 <= arguments.jobs <= MAX_JOBS:

@@ -159,13 +159,13 @@ def test_clock_gate_held_open_fails(tmp_path):
         "behind u_slice0/clock_gate")
 
 
-def test_free_scan_enable_times_the_gated_registers(tmp_path):
-    # With the test enable's case analysis lifted, the gate passes its clock
+def test_gate_test_pin_times_the_gated_registers(tmp_path):
+    # With the gate's own test enable set to 0, the gate passes its clock
     # and the registers behind it are timed again
     text = (CASE / "scan_shift.sdc").read_text()
     (tmp_path / "scan_shift.sdc").write_text(text + "\nset_case_analysis 1 [get_ports scan_en]\n")
     result = flat_timing(tmp_path / "out", "--modes", "scan_shift", "--corners", "slow",
-                         "--free-port", "scan_shift=scan_en", sdc_dir=tmp_path)
+                         "--gate-test-pin", "scan_shift=ICG*:SE", sdc_dir=tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "scan_shift/slow clock sinks" not in failed(result)
 
