@@ -31,22 +31,23 @@ targets that build them and their state today are listed below.
 Level View                                             Target          State
 ===== ================================================ =============== ==================================
 slice ``flm_slice/synth.v``, synthesized netlist       ``slice-synth`` built
-slice ``flm_slice/placed.odb``                         ``slice-place`` built, run slice_place_4
-slice ``flm_slice/final.odb``, ``final.def`` and       ``slice-final`` built, run slice_route_1
+slice ``flm_slice/final.odb``, ``final.def`` and       ``slice-final`` signed off, slice_signoff_3
       ``final.v`` (routed netlist)
-slice ``flm_slice/final_{slow,typical,fast}.spef``     ``slice-final`` built, run slice_route_1
-slice ``flm_slice/final.gds``                          ``slice-final`` built, run slice_route_1
-slice ``flm_slice/flm_slice.lef``, abstract            ``slice-views`` built, run slice_route_1
-slice ``flm_slice/flm_slice_{slow,typical,fast}.lib``  ``slice-views`` built, run slice_route_1
+slice ``flm_slice/final_{slow,typical,fast}.spef``     ``slice-final`` signed off, slice_signoff_3
+slice ``flm_slice/final.gds``                          ``slice-final`` signed off, slice_signoff_3
+slice ``flm_slice/flm_slice.lef``, abstract            ``slice-views`` built, run slice_route_3
+slice ``flm_slice/flm_slice_{slow,typical,fast}.lib``  ``slice-views`` built, run slice_route_3
 top   ``jishui_flm/synth.v``, slices as black boxes    ``top-synth``   built
-top   ``jishui_flm/final.odb``, ``final.def``,         ``top-final``   built, run top_route_1, to be
-      ``final.v``, ``final.gds`` and SPEF                              rebuilt (``signoff/pending``)
+top   ``jishui_flm/final.odb``, ``final.def``,         ``top-final``   signed off, top_signoff_3
+      ``final.v``, ``final.gds`` and SPEF
+top   ``jishui_flm/jishui_flm.lef`` and                ``top-views``   built, run top_route_4
+      ``jishui_flm_{slow,typical,fast}.lib``
 ===== ================================================ =============== ==================================
 
-The slice's views passed a whole sign-off run (slice_signoff_1). The top's
-first whole run (top_signoff_1) failed, and its misses stand in
-``signoff/pending``. The SDC of each mode is committed under
-``flow/flm_slice`` and ``flow/jishui_flm``.
+``make`` (or ``make handoff``) copies the views of both levels, with the SDC
+of each mode, into ``build/handoff/flm_slice`` and ``build/handoff/jishui_flm``.
+Each Liberty file is written in a session with its corner alone, from the
+functional SDC without its driving cell.
 
 The constraints are source files, one for each mode and level:
 ``flow/flm_slice/func.sdc``, ``flow/flm_slice/scan_shift.sdc``,
@@ -181,16 +182,15 @@ clock through its test enable. The slice core chains set the shift length at
 7. Sizes
 ----------
 
-The figures below come from the placed databases and can still change until
-the routed levels are signed off.
+The figures below come from the routed databases of the base revision.
 
 ====================================== ======================== ==============
 Item                                   Size                     Run
 ====================================== ======================== ==============
-die                                    214.218 um x 300.240 um  top_place_2
-spine                                  18.090 um wide           top_place_2
-west and east channels                 6.312 um wide            top_place_2
-slice, long edge vertical in R0        98.064 um x 146.880 um   slice_place_4
+die                                    209.034 um x 293.490 um  top_route_4
+spine                                  18.090 um wide           top_route_4
+west and east channels                 7.128 um wide            top_route_4
+slice, long edge vertical in R0        95.472 um x 143.100 um   slice_route_3
 ====================================== ======================== ==============
 
 The slices are placed R0 at north-west, MY at north-east, MX at south-west and
@@ -213,9 +213,6 @@ model has other port names, so the project keeps its own in
 9. Open items
 ---------------
 
-The block is not signed off. The README's status lists what is closed and
-what is open. At the time of writing the open items are the clock trees,
-routing, GDS and the slice's hand-off views, every layout, timing and deck
-check of the sign-off at both levels, the static drop, the scan-shift and
-four-state simulations, flat timing across the levels, and the 1.2 GHz
-revision.
+The base revision is signed off at both levels (slice_signoff_3 and
+top_signoff_3), and the project's own checks pass on the routed databases.
+The 1.2 GHz revision is open.

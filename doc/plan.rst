@@ -826,15 +826,24 @@ slices touch the die edges, because no top net runs between a slice and the
 die edge.
 
 The channel between the slice rows is sized for its mouth pins on M4 and M6
-at two tracks each, one M6 supply pair and a margin of two rows at each end,
-22 rows or 5.94 um, which track alignment makes 6.312 um. By its own area the
+at two tracks each, one M6 supply pair and a margin of three rows at each
+end, 24 rows or 6.48 um, which the slices' fin-grid and track alignment make
+7.128 um. Two margin rows (6.264 um) overflowed global routing at the west
+mouth by 17 (run top_route_3). By its own area the
 spine would be 9.6 um wide: the top's 8,984 synthesized cells (1,858 um2 with
 the SRAMs) grow to 2,290 um2 with scan and the tree, spread at 56% over the
 die height less the channels. The SRAM column sets it instead: a 1.08 um gap
 to the slice, the 8.36 um SRAM, a 1.08 um halo and a 7.56 um strip for the
 SRAMs' logic and the routes that pass the column make 18.09 um. A 5.4 um strip
 overflowed in global routing at the end of the column. The die is
-214.218 um by 300.240 um and the spine reads 38% (run top_place_2).
+209.034 um by 293.490 um (61,349 um2), and the spine reads 40% of its area
+over the die height (run top_route_4).
+
+Each slice stands on the 27 nm fin grid with its M4 pins on the top's 48 nm
+tracks. The spine's rows end two sites (108 nm) short of each slice edge and
+0.1 um short of its north and south edges, so that no top cell abuts a slice
+cell. Abutting off the fin grid, the two rows' fins met with a step and broke
+the FIN rules of the kit's deck (run top_signoff_1).
 
 11.2 Slice outline
 ~~~~~~~~~~~~~~~~~~

@@ -62,3 +62,32 @@ Fixes: the north slices' scan pins moved to the north edge, the top's clock
 nets were renamed, and the top's repair stages now derate the slice model's
 early arcs by a further 10% (about 21 ps at FF), with a hold margin of 12 ps
 for the remaining 9 ps that hold lost from global route to extraction.
+
+3. flat_timing_2
+----------------
+
+The second run read the views of slice_route_3 and top_route_4 (commit
+cde2634) and passed all 28 results. A first pass in ``scan_shift`` that freed
+``scan_en`` still left the lane registers untimed, because the lane gates'
+test enable also follows ``scan_mode``, and it made false hold paths from the
+``scan_en`` port. The check now sets the test enable pin of each clock gate
+to 0 in ``scan_shift`` instead, so the gate's clock passes and the rest of
+the mode keeps its case analysis. The table gives the worst figures.
+
+============================== ============== ============== ==============
+Figure                         func, SS       func, FF       scan_shift, FF
+============================== ============== ============== ==============
+Setup WNS                      +43.0 ps       +243.0 ps      +5,770.1 ps
+Hold WNS                       +33.2 ps       +7.0 ps        +7.0 ps
+Worst boundary setup           +107.0 ps      +243.0 ps      +5,770.1 ps
+Worst hold into the slices     +55.6 ps       +17.1 ps       +16.2 ps
+Worst hold out of the slices   +64.1 ps       +32.2 ps       +32.2 ps
+clk_core insertion, top        259.1 to 333.7 ps
+clk_core insertion, slices     283.6 to 347.3 ps
+clk_core spread, flat          88.1 ps
+============================== ============== ============== ==============
+
+Hold inside a slice read +7.0 ps flat against +6.9 ps alone (slice_signoff_3),
+and hold out of the slices rose from -11.2 ps to +32.2 ps. The top's own
+clk_core registers sit 17 ps ahead of the slices' on the mean (311.8 ps
+against 329.0 ps at SS). The excerpt is ``runs/excerpts/flat_timing_2.txt``.

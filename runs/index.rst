@@ -9,7 +9,7 @@ Runs
 ====
 
 Each run below was made with ``make`` on the commit named in its record, at
-eight threads for the slice and four for the top. Setup is at SS (0.63 V,
+eight threads for the slice and four for the top (eight from top_route_2). Setup is at SS (0.63 V,
 100 C) and hold at FF, with the specification's uncertainty and 5% OCV,
 against the 868 ps core clock. Figures before the clock tree use ideal
 clocks, and routed figures use extracted parasitics. The DRC count is the
@@ -30,6 +30,11 @@ slice_route_1       GDS and views    +27.8     0         +5.9   0        0     5
 top_place_1         placed           +96.5     0         n/a    n/a      n/a   8,303        n/a
 top_place_2         placed           +195.8    0         n/a    0        n/a   9,284        n/a
 top_route_1         GDS              -50.2     -95.3     +0.9   0        0     10,092       1,623
+slice_route_2       GDS and views    +22.0     0         +10.4  0        0     55,548       6,876
+slice_route_3       GDS and views    +27.0     0         +6.9   0        0     55,451       6,869
+top_route_2         clock tree       n/a       n/a       -3.8   n/a      n/a   n/a          n/a
+top_route_3         global route     n/a       n/a       n/a    17       n/a   n/a          n/a
+top_route_4         GDS and views    +74.7     0         +9.2   0        0     10,401       1,647
 =================== ================ ========= ========= ====== ======== ===== ============ ================
 
 Records:
@@ -41,4 +46,11 @@ Records:
 - :doc:`top_place` covers top_place_1 and top_place_2 (the spine, its SRAM
   column and the slice views).
 - :doc:`top_route` covers top_route_1 (trunk to the slices, west mouth) and
-  its sign-off run top_signoff_1 (failed, see ``signoff/pending``).
+  its sign-off run top_signoff_1 (failed), and top_route_2 to top_route_4
+  (fin grid and row gap at the slice edges, north scan pins, hold margins,
+  west mouth) with their sign-off runs top_signoff_2 and top_signoff_3.
+- :doc:`slice_route` also covers slice_route_2 and slice_route_3 (outline
+  growth 1.02, grid offset, port registers at their pins) and their sign-off
+  runs slice_signoff_2 (failed) and slice_signoff_3 (SIGNOFF PASS).
+- :doc:`flat_timing` covers flat_timing_1 and flat_timing_2, the project's
+  timing of both levels together.

@@ -102,3 +102,73 @@ rows and kept a small distance from each slice edge.
 Lock, design, bench, coverage, mutants (28 of 30 and 19 of 20), placement,
 macros, grid, routing, LVS, corners, clocks, SDC, constraints and exceptions
 passed. Each failure stands in ``signoff/pending``.
+
+=================
+Top route, 2 to 4
+=================
+
+5. Changes
+----------
+
+The top was rebuilt on the slice of slice_route_3 with the fixes that
+top_signoff_1 and flat_timing_1 called for (commits fa1f79d to 02438e1):
+
+- Each slice stands on the 27 nm fin grid with its M4 pins on the top's
+  tracks, and the spine's rows end two sites (108 nm) short of each slice's
+  edge, so no top cell abuts a slice cell.
+- The scan ports of the north slices' chains (``scan_in`` and ``scan_out``
+  bits 0 to 3) are on the north edge.
+- The repair stages hold slew to 280 ps, 40 ps inside the 320 ps limit.
+- The hold margin is 12 ps, and the repair stages derate the slice model's
+  early arcs by a further 10%.
+
+6. Runs
+-------
+
+top_route_2 used a hold margin of 25 ps for every path. The tree stage
+stopped at the buffer limit::
+
+   [INFO RSZ-0032] Inserted 2416 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The margin was only needed on the slices' outputs, which the model derate
+now covers. top_route_3 passed the tree stage with 633 hold buffers, but
+global routing overflowed 17 times at the west mouth, where the channel had
+become 6.264 um on the smaller slices::
+
+   M4              197668         25851           13.08%             2 /  0 / 11
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+One more margin row at each end of the channel (7.128 um) removed the
+overflow. top_route_4 (commit cd381fa, ``make top-views THREADS=8``) routed
+with no violation in 15 minutes.
+
+============================== ============== ==============
+Figure                         top_route_1    top_route_4
+============================== ============== ==============
+Die (um)                       214.22 x 300.24 209.03 x 293.49
+Channels                       6.312 um       7.128 um
+Setup WNS, SS (sign-off)       -55.3 ps       +77.0 ps
+Hold WNS, FF (sign-off)        n/a            +9.2 ps
+Worst slew, SS                 339 ps         288 ps
+Static drop, VDD               not measured   1.35%
+Hold buffers                   446            597
+Cells                          10,092         10,401
+DRC (sign-off, judged rules)   6 rules fail   0
+============================== ============== ==============
+
+7. Sign-off
+-----------
+
+top_signoff_2 (``--record``) found every check that had failed in
+top_signoff_1 passing, and failed those checks only because their rows still
+stood in ``signoff/pending``. It also found one real miss::
+
+   fail reset/rst_core_n: rst_axis_n reaches u_slice0.rst_axis_n, which is no flip-flop
+
+The slices take the raw reset pins and synchronize them inside. The crossing
+check reads a slice as a macro, so a ``[[crossing]]`` entry of scheme
+``other`` now names the slices' reset pins, with the reason that the slice's
+own crossings check proves its chains (SIGNOFF PASS, slice_signoff_3). The
+excerpts are ``runs/excerpts/top_route_2.rpt``, ``top_route_4.rpt`` and
+``top_signoff_2.txt``.

@@ -61,6 +61,13 @@ lib  = { slow = "build/flm_slice/flm_slice_slow.lib", typical = "build/flm_slice
 # -----------------------------------------------------------------------------
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axis_n"]
+to     = ["u_slice*.rst_core_n", "u_slice*.rst_axis_n"]
+modes  = ["func"]
+reason = "raw reset pins of the hardened slices, which synchronize them in each of their own domains; the slice's own crossings check proves those chains"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axis_n", "rst_ring_n"]
 modes  = ["func"]
