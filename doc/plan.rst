@@ -1016,13 +1016,12 @@ round is a script on the base database with its own sign-off configuration.
 -------------------
 
 The figures below are estimates until the source named replaces them. Each is
-marked where it is given.
+marked where it is given. The routed slices replaced the growth g (2%) and the
+routed utilization (56.9%, run slice_route_3).
 
 ====================================================================== ==========================
 Figure                                                                 Source
 ====================================================================== ==========================
-cell growth g from placement to routing, 8% taken                      routed slice
-routed slice utilization, 56% aimed for                                routed slice
 SRAM read and write budgets, clock advance 50 and 28 ps, hold buffers  SRAM model (typical only)
 ECO round sizes, about 900 and 500 instances                           base netlist
 ====================================================================== ==========================
