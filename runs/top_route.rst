@@ -172,3 +172,12 @@ check reads a slice as a macro, so a ``[[crossing]]`` entry of scheme
 own crossings check proves its chains (SIGNOFF PASS, slice_signoff_3). The
 excerpts are ``runs/excerpts/top_route_2.rpt``, ``top_route_4.rpt`` and
 ``top_signoff_2.txt``.
+
+top_signoff_3 (``signoff run signoff/jishui_flm.toml -j 8``) on the same
+database, with the pending rows removed and the crossing entry added, gave
+SIGNOFF PASS with 30 checks passed and the record figures equal to
+top_signoff_2's row::
+
+   SIGNOFF PASS jishui_flm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The excerpt is ``runs/excerpts/top_signoff_3.txt``.
