@@ -54,3 +54,14 @@ Records:
   runs slice_signoff_2 (failed) and slice_signoff_3 (SIGNOFF PASS).
 - :doc:`flat_timing` covers flat_timing_1 and flat_timing_2, the project's
   timing of both levels together.
+
+The whole flow was also run from a fresh clone (run clean_signoff_1): ``make
+signoff THREADS=6 SIGNOFF_RECORD=``, started on commit d911acd and updated to
+e673735 while the slice routed (the changes in between touched only the flat
+timing script, ``flow/checks.mk``, the sign-off configuration, records and
+documents). It rebuilt both levels from RTL to GDS and views in about two
+hours, and gave SIGNOFF PASS at both levels, with every recorded figure equal
+to ``runs/signoff.csv``, and passed ``make measure``, ``make scan-sim``,
+``make four-state`` and ``make flat-timing``. Its routed slice netlist,
+Liberty and parasitics were identical to slice_route_3's, at six threads
+against eight. The excerpt is ``runs/excerpts/clean_signoff_1.txt``.

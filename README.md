@@ -16,7 +16,7 @@ Closed:
 - Specification, reference model, full RTL of both levels at `USERS_PER_SLICE` = 3, and the self-checking bench (twelve runs, 3.8 s together).
 - The slice: 95.472 x 143.100 um (13,662 um2) at 56.9% routed utilization, SIGNOFF PASS.
 - The top: die 209.034 x 293.490 um (61,349 um2), channels 7.128 um, spine 18.090 um.
-- `make signoff` rebuilds both levels from RTL to GDS and views, runs `signoff` at both levels, and then the project's own checks.
+- `make signoff` rebuilds both levels from RTL to GDS and views, runs `signoff` at both levels, and then the project's own checks. From a fresh clone it passed end to end in about two hours (run clean_signoff_1), with both SIGNOFF PASS verdicts and every recorded figure reproduced.
 
 Open:
 - The 1.2 GHz revision and its ECO rounds.
