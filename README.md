@@ -8,7 +8,7 @@ The picture is the routed top of run top_route_4; the routed slice is in `runs/p
 
 ## Status
 
-The base revision (1.152 GHz) is signed off at both levels. The slice passes a whole `signoff run` (SIGNOFF PASS, run slice_signoff_3). The top passes a whole `signoff run` as well (SIGNOFF PASS, run top_signoff_3), with nothing pending. The project's own checks pass on the routed databases: flat timing across the levels in both modes at SS and FF (flat_timing_2), the floorplan measurements, the scan-shift simulation through every chain and the four-state simulation. The figures below come from the runs named with them, listed in `runs/index.rst`, made on commits up to cde2634, and the layouts were built by `make` from commit d795c8d's flow (slice_route_3, top_route_4).
+The base revision (1.152 GHz) is signed off at both levels. The slice passes a whole `signoff run` (SIGNOFF PASS, run slice_signoff_3). The top passes a whole `signoff run` as well (SIGNOFF PASS, run top_signoff_3), with nothing pending. The project's own checks pass on the routed databases: flat timing across the levels in both modes at SS and FF (flat_timing_2), the floorplan measurements, the scan-shift simulation through every chain and the four-state simulation. The figures below come from the runs named with them, listed in `runs/index.rst`, made on commits up to cde2634, and the layouts were built by `make` with the flow of commit 02438e1 (slice_route_3, top_route_4).
 
 RTL freeze: the RTL was frozen at commit 671a583, the last change to `rtl/` and `macros/`. Coverage is 100% of lines and branches at both levels and runs in CI. A later RTL change needs a reason from a report, a review or a failing test.
 
