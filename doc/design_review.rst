@@ -29,7 +29,7 @@ them.
 |      | access.                                        |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | R3   | Twelve users at 0.25 samples per clock need    | serious   | The aggregate limit, 4 f_axis / f_core     | +test=workload (at the 1.2 GHz   |
-|      | 3.46 G samples/s, but the ingress carries 2.4  |           | less the segment beats, is specified (2.0  | limit from nearly empty buffers, |
+|      | 3.46 G samples/s, but the ingress carries 2.4  |           | less the segment beats, is specified (2.0  | limit, buffers 48 samples ahead, |
 |      | G. At 0.17 each the 1.2 GHz revision underruns |           | samples per clock at 1.2 GHz). A user      | no underrun), +test=underrun (2% |
 |      | after about 77,000 cycles, beyond a short      |           | sample counts only if its chips had been   | above the limit, flags raised)   |
 |      | bench run, and a user figure that counts every |           | written.                                   |                                  |
@@ -120,7 +120,7 @@ them.
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | T3   | At the 1.2 GHz aggregate limit demand equals   | moderate  | The plan now states that gaps are made up  | +test=workload (no underrun,     |
 |      | supply (2.000 samples per clock), so a gap in  |           | only below the limit. The workload offers  | 1000 samples per kcycle per      |
-|      | the stream is never made up, and gaps adding   |           | 1.983 samples per clock against 1.985 with | user), +test=underrun            |
+|      | the stream is never made up, and gaps adding   |           | 1.972 samples per clock against 1.974 with | user), +test=underrun            |
 |      | up to about 950 clk_axis cycles empty a buffer |           | a beat in every clk_axis cycle.            |                                  |
 |      | that started 480 samples ahead.                |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+

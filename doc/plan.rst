@@ -403,8 +403,12 @@ stream is never made up, so every gap of G ``clk_axis`` cycles costs each
 user about G/2 samples of its buffer for good. Below the limit a gap is made
 up at the spare rate, and the buffer's 480 samples (1,920 clocks at 0.25
 samples per clock) bound the gaps that can stand before it is refilled. The
-sustained workload offers 1.983 samples per core clock against the limit of
-1.985, with a beat in every ``clk_axis`` cycle.
+sustained workload sends four segments per user in its 10,025 clocks
+(sigma = 0.0032) and offers 1.972 samples per core clock against the limit of
+1.974, with a beat in every ``clk_axis`` cycle. Because a buffer never gains
+on its user at the limit, each buffer starts twelve words (48 samples) ahead,
+and the case generator checks that every user keeps at least 8 samples of lead
+through each two-beat-per-user segment burst (29 at the lowest).
 
 -------------
 5. Arithmetic

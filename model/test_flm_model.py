@@ -10,6 +10,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import flm_model as m
+import gen_cases
 
 
 def constant_chip(i, q):
@@ -216,6 +217,25 @@ class CoreTiming(unittest.TestCase):
         dac = core.run(260)
         last = max(e for e, v in enumerate(dac) if v != (0, 0))
         self.assertEqual(last, 186 + m.PHASE_TO_DAC)
+
+
+class Workload(unittest.TestCase):
+    def test_four_words_run_dry_at_the_limit(self):
+        # four words leave 7 samples of lead, less than one segment burst
+        saved = gen_cases.WORKLOAD_PREFILL
+        gen_cases.WORKLOAD_PREFILL = 4
+        try:
+            with self.assertRaisesRegex(ValueError, "infeasible"):
+                gen_cases.workload(gen_cases.random.Random(1), 8)
+        finally:
+            gen_cases.WORKLOAD_PREFILL = saved
+
+    def test_lead_below_the_limit(self):
+        strobes = [100, 600]
+        segments = [[m.pack_segment(6 << 28, int(0.2 * (1 << 40)), 0, 100, s)] for s in range(2)]
+        # one word written, window top at sample 6 + 3
+        self.assertEqual(gen_cases.lowest_lead(1, 100, segments, strobes, 1000, 1, 40, 2.0), 4 - 9)
+        self.assertGreaterEqual(gen_cases.lowest_lead(1, 400, segments, strobes, 1000, 12, 40, 2.0), 30)
 
 
 if __name__ == "__main__":
