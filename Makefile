@@ -39,61 +39,98 @@ place: slice-place $(TOP_PLACE)
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# GDS, abstract, timing models, netlist, parasitics and constraints of each
-# level, gathered under build/handoff
+# Database, GDS, abstract, timing models, netlist, parasitics and constraints of each
+# level, gathered under build/handoff: the base revision in LEVEL/, the
+# 1.2 GHz revision in LEVEL_1200/
 HANDOFF := $(BUILD)/handoff
 
-handoff: slice-views top-views
-	@for level in $(SLICE) $(TOP); do \
-	    mkdir -p $(HANDOFF)/$$level; \
-	    cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	    cp $(BUILD)/$$level/$$level.lef $(BUILD)/$$level/$$level\_*.lib $(HANDOFF)/$$level/; \
-	    cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
-	    for corner in slow typical fast; do \
-	        cp $(BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$$level/$$level\_$$corner.spef; done; \
-	    for mode in func scan_shift; do \
-	        cp flow/$$level/$$mode.sdc $(HANDOFF)/$$level/$$level\_$$mode.sdc; done; \
-	done
+# $(call handoff_level,BUILD FOLDER,LEVEL,HANDOFF FOLDER,FUNC SDC)
+define handoff_level
+	@mkdir -p $(3)
+	cp $(1)/final.odb $(3)/$(2).odb
+	cp $(1)/final.gds $(3)/$(2).gds
+	cp $(1)/$(2).lef $(3)/
+	cp $(1)/$(2)_*.lib $(3)/
+	cp $(1)/final.v $(3)/$(2).v
+	for corner in slow typical fast; do cp $(1)/final_$$corner.spef $(3)/$(2)_$$corner.spef; done
+	cp $(4) $(3)/$(2)_func.sdc
+	cp flow/$(2)/scan_shift.sdc $(3)/$(2)_scan_shift.sdc
+endef
+
+handoff: slice-views top-views eco-top
+	$(call handoff_level,$(SLICE_BUILD),$(SLICE),$(HANDOFF)/$(SLICE),flow/$(SLICE)/func.sdc)
+	$(call handoff_level,$(TOP_BUILD),$(TOP),$(HANDOFF)/$(TOP),flow/$(TOP)/func.sdc)
+	$(call handoff_level,$(ECO_SLICE),$(SLICE),$(HANDOFF)/$(SLICE)_1200,$(ECO_SLICE_SDC))
+	$(call handoff_level,$(ECO_TOP),$(TOP),$(HANDOFF)/$(TOP)_1200,$(ECO_TOP_SDC))
 	@ls -l $(HANDOFF)/*
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The project's own measurements on the routed databases: routed utilization
-# of the slice rectangle (56% within one point), SRAM placement, pin sides,
-# layers, channels and spine, scan chains, and the SLVT share against this
-# revision's 20%
+# The project's own measurements on the routed databases of both revisions:
+# routed utilization of the slice rectangle (56% within one point), SRAM
+# places and orientations, pin sides, layers, channels and spine, scan chains,
+# and the SLVT share against 20% in the base and 28% after the ECO
 SLICE_ROUTED_BAND ?= 55 57
 SLVT_LIMIT        ?= 20
 
-measure:
-	@status=0; \
+# $(call measure_levels,SLICE ODB,TOP ODB,SLVT LIMIT)
+measure_levels = \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level slice \
-	    --odb $(SLICE_BUILD)/final.odb --settings flow/flm_slice/flm_slice.mk \
+	    --odb $(1) --settings flow/flm_slice/flm_slice.mk \
 	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
 	    --layers-proc set_slice_layers --limits signoff/flm_slice.limits.toml \
-	    --util $(SLICE_ROUTED_BAND) --slvt $(SLVT_LIMIT) --legal || status=1; \
+	    --util $(SLICE_ROUTED_BAND) --slvt $(3) --legal || status=1; \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level top \
-	    --odb $(TOP_BUILD)/final.odb --settings flow/jishui_flm.mk --settings flow/common/platform.tcl \
+	    --odb $(2) --settings flow/jishui_flm.mk --settings flow/common/platform.tcl \
 	    --layers-proc set_top_layers --limits signoff/jishui_flm.limits.toml \
-	    --halo 1.08 1.08 --slvt $(SLVT_LIMIT) --legal || status=1; \
+	    --halo 1.08 1.08 --slvt $(3) --legal || status=1
+
+.PHONY: measure-1200
+
+measure:
+	@status=0; \
+	$(call measure_levels,$(SLICE_BUILD)/final.odb,$(TOP_BUILD)/final.odb,$(SLVT_LIMIT)); \
 	exit $$status
 
-# Every level from its RTL to GDS and views, then sign-off at both levels and
-# the project's own checks. Every step runs even when an earlier one fails.
+measure-1200:
+	@status=0; \
+	$(call measure_levels,$(ECO_SLICE)/final.odb,$(ECO_TOP)/final.odb,$(ECO_SLVT_SHARE)); \
+	exit $$status
+
+# Both revisions of every level from RTL to GDS and views, then sign-off of
+# all four configurations and the project's own checks. Each slice run comes
+# before its top's, which reads the slice's report. Every step runs even when
+# an earlier one fails.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 CI_OUT         := $(BUILD)/signoff
 
+# $(call signoff_pair,SLICE CONFIG,TOP CONFIG): in the background, output to
+# a log in the run's folder
+signoff_pair = \
+	{ signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) \
+	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(CI_OUT)/failed; \
+	  signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(2) \
+	    > $(CI_OUT)/$(2).log 2>&1 || echo $(2) >> $(CI_OUT)/failed; } &
+
 signoff: handoff
 	@status=0; \
-	signoff run signoff/flm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/flm_slice || status=1; \
-	signoff run signoff/jishui_flm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/jishui_flm || status=1; \
+	mkdir -p $(CI_OUT); rm -f $(CI_OUT)/failed; \
+	$(call signoff_pair,flm_slice,jishui_flm) \
+	$(call signoff_pair,flm_slice_1200,jishui_flm_1200) \
+	wait; \
+	for config in flm_slice jishui_flm flm_slice_1200 jishui_flm_1200; do \
+	    echo "== signoff run signoff/$$config.toml"; cat $(CI_OUT)/$$config.log; done; \
+	test ! -s $(CI_OUT)/failed || { echo "sign-off failed: $$(cat $(CI_OUT)/failed | tr '\n' ' ')"; status=1; }; \
 	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory measure-1200 || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory scan-sim-1200 || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-1200 || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

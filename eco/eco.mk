@@ -248,6 +248,29 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum
 	@! grep -q "\[ERROR\]" $(ECO_TOP)/logs/gds.log
 	@mv $@.tmp.gds $@
 
+# Abstract and timing models of the top, each model in a session with its
+# corner alone and the slice's 1.2 GHz model of that corner
+$(eval $(call stamp,$(ECO_TOP)/lef.sum,$(ECO_TOP)/final.odb $(TOP_FLOW)/views.tcl $(TOP_COMMON),))
+
+$(ECO_TOP)/$(TOP).lef: $(ECO_TOP)/lef.sum
+	$(call eco_run,$(ECO_TOP),lef,env IN=$(ECO_TOP)/final.odb LEF=$@.tmp $(ECO_OPENROAD) $(TOP_FLOW)/views.tcl)
+	@mv $@.tmp $@
+
+define eco_top_view
+$$(eval $$(call stamp,$(ECO_TOP)/view_$(1).sum,$(ECO_TOP)/final.odb $(ECO_TOP)/final_$(1).spef \
+    $(TOP_FLOW)/views.tcl $(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_SLICE)/$(SLICE)_$(1).lib,))
+
+$(ECO_TOP)/$(TOP)_$(1).lib: $(ECO_TOP)/view_$(1).sum | $(LIBS_$(call top_tag,$(1)))
+	$$(call eco_run,$(ECO_TOP),view_$(1),env IN=$(ECO_TOP)/final.odb SPEF=$(ECO_TOP)/final_$(1).spef \
+	    CORNERS=$(call top_tag,$(1)) SLICE_LIB=$(ECO_SLICE)/$(SLICE)_$(1).lib TOP_SDC=$(ECO_TOP_SDC) \
+	    VIEW_SDC=$(ECO_TOP)/view_$(1).sdc LIBRARY=$(TOP)_$(1) LIB=$$@.tmp $(ECO_OPENROAD) $(TOP_FLOW)/views.tcl)
+	@mv $$@.tmp $$@
+endef
+
+$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call eco_top_view,$(corner))))
+
+ECO_TOP_LIBS := $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/$(TOP)_$(corner).lib)
+
 define eco_top_report
 $$(eval $$(call stamp,$(ECO_TOP)/report_$(1)_$(2).sum,$(ECO_TOP)/final.odb $(ECO_TOP)/final_$(2).spef \
     $(TOP_FLOW)/final_report.tcl $(TOP_LATE_SCRIPTS) $(call eco_top_sdc,$(1)) $(TOP_COMMON) $(ECO_TOP_SLICE_MODELS),))
@@ -273,4 +296,5 @@ ECO_TOP_FINAL_REPORTS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_VIEW
 
 eco-slice: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds
 eco-views: eco-slice $(ECO_SLICE)/$(SLICE).lef $(ECO_SLICE_LIBS) $(ECO_SLICE_FINAL_REPORTS)
-eco-top: eco-views $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP_FINAL_REPORTS)
+eco-top: eco-views $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP_FINAL_REPORTS) $(ECO_TOP)/$(TOP).lef \
+    $(ECO_TOP_LIBS)

@@ -23,7 +23,7 @@ FOUR_STATE_FAULT ?=
 FOUR_STATE_SLICE_NETLIST ?= $(BUILD)/flm_slice/synth.v
 FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/jishui_flm/synth.v
 
-.PHONY: scan-sim scan-sim-slice scan-sim-top four-state checks-test
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-1200 four-state checks-test
 
 scan-sim-slice:
 	python3 tests/scan_shift.py --level slice --odb "$(SCAN_SLICE_ODB)" --out $(CHECKS_BUILD)/scan_slice \
@@ -40,6 +40,11 @@ scan-sim:
 	$(MAKE) --no-print-directory scan-sim-top || status=1; \
 	exit $$status
 
+# The same on the 1.2 GHz revision's databases
+scan-sim-1200:
+	@$(MAKE) --no-print-directory scan-sim SCAN_SLICE_ODB=$(BUILD)/flm_slice_1200/final.odb \
+	    SCAN_TOP_ODB=$(BUILD)/jishui_flm_1200/final.odb CHECKS_BUILD=$(BUILD)/checks_1200
+
 four-state:
 	python3 tests/four_state.py --out $(CHECKS_BUILD)/four_state \
 	    --slice-netlist $(FOUR_STATE_SLICE_NETLIST) --top-netlist $(FOUR_STATE_TOP_NETLIST) \
@@ -54,7 +59,8 @@ checks-test:
 # -----------------------------------------------------------------------------
 
 # Routed netlists and parasitics of both levels as they stand, with one sta
-# session for each mode and corner. Only the Liberty files are unpacked here.
+# session for each mode and corner, for the base at 868 ps and for the 1.2 GHz
+# revision at 833 ps with its own functional constraints. Only the Liberty files are unpacked here.
 # OpenSTA passes no clock edge through a clock gate whose test enable is held
 # at 1, so in scan_shift the lane registers would go untimed. There each
 # gate's own test enable pin is set to 0, which leaves its enable free and
@@ -62,10 +68,17 @@ checks-test:
 FLAT_TIMING_MODES   ?= func,scan_shift
 FLAT_TIMING_CORNERS ?= slow,fast
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-1200
 
 flat-timing: $(LIBS_SS) $(LIBS_FF)
 	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing \
 	    --top-netlist $(BUILD)/jishui_flm/final.v --slice-netlist $(BUILD)/flm_slice/final.v \
 	    --top-spef-dir $(BUILD)/jishui_flm --slice-spef-dir $(BUILD)/flm_slice \
+	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --gate-test-pin scan_shift=ICG*:SE
+
+flat-timing-1200: $(LIBS_SS) $(LIBS_FF)
+	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing_1200 \
+	    --top-netlist $(BUILD)/jishui_flm_1200/final.v --slice-netlist $(BUILD)/flm_slice_1200/final.v \
+	    --top-spef-dir $(BUILD)/jishui_flm_1200 --slice-spef-dir $(BUILD)/flm_slice_1200 \
+	    --sdc func=eco/jishui_flm/func.sdc \
 	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --gate-test-pin scan_shift=ICG*:SE

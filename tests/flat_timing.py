@@ -490,6 +490,16 @@ def corner_files(value, option):
     return files
 
 
+def mode_files(value):
+    files = {}
+    for item in value or []:
+        mode, separator, path = item.partition("=")
+        if not separator or not mode:
+            raise SystemExit("--sdc takes MODE=FILE")
+        files[mode] = path
+    return files
+
+
 def plan_session(mode, corner, arguments, folder):
     """Files of one session, and the inputs that are missing."""
     missing = []
@@ -511,7 +521,7 @@ def plan_session(mode, corner, arguments, folder):
                              arguments.top_spef_dir).resolve(),
         "slice_spef": spef_for(corner, corner_files(arguments.slice_spef, "--slice-spef"),
                                arguments.slice_spef_dir).resolve(),
-        "sdc": (Path(arguments.sdc_dir) / f"{mode}.sdc").resolve(),
+        "sdc": Path(mode_files(arguments.sdc).get(mode, Path(arguments.sdc_dir) / f"{mode}.sdc")).resolve(),
         "gate_pins": [tuple(value.split(":", 1)) for entry in arguments.gate_test_pin or []
                       for gate_mode, _, value in [entry.partition("=")] if gate_mode == mode],
         "script": folder / f"{mode}_{corner}.tcl",
@@ -618,6 +628,7 @@ def main():
     parser.add_argument("--top-spef", action="append", metavar="CORNER=FILE", help="instead of the folder")
     parser.add_argument("--slice-spef", action="append", metavar="CORNER=FILE", help="instead of the folder")
     parser.add_argument("--sdc-dir", default="flow/jishui_flm", help="holds MODE.sdc")
+    parser.add_argument("--sdc", action="append", metavar="MODE=FILE", help="instead of the folder, for that mode")
     parser.add_argument("--top", default="jishui_flm", help="top module")
     parser.add_argument("--block", default="flm_slice", help="module of the slice copies")
     parser.add_argument("--modes", default="func,scan_shift")

@@ -106,6 +106,14 @@ def test_short_period_fails_setup(tmp_path):
     assert line(result, "func/slow boundary setup")[1].startswith("worst -5.8 ps u_slice1 to top")
 
 
+def test_mode_constraints_by_file(tmp_path):
+    short = tmp_path / "short.sdc"
+    short.write_text((CASE / "func.sdc").read_text().replace("-period 500", "-period 250"))
+    result = flat_timing(tmp_path / "out", "--modes", "func", "--corners", "slow", "--sdc", f"func={short}")
+    assert result.returncode == 1
+    assert failed(result) == {"func/slow setup", "func/slow boundary setup"}
+
+
 def test_late_slice_clock_fails_hold(tmp_path):
     # One copy's clock branch at the top gets a resistive wire, so that copy
     # is clocked about 100 ps after the top and the other copy
