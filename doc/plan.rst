@@ -1098,12 +1098,22 @@ to 0 and ``scan_in`` unread until the chains are stitched.
 Both revisions ship. The base revision signs off at 1.152 GHz. The
 1.2 GHz revision is made from the routed base by timing ECO rounds after
 netlist freeze. Function, floorplan, pins, macros and clock tree stay frozen.
-Each round adds, moves, resizes or swaps at most 3% of a level's instances in
-the frozen database, counted there with taps, SRAMs and slice copies (3% of
-the 38,970 instances of the slice is 1,169),
-and is proved equivalent to the frozen netlist. The base RTL and scripts stay
-as they are, and each round is a script on the base database with its own
-sign-off configuration.
+Each round adds or moves at most 3% of the placed cells of a level's frozen
+database. Placed cells are the standard cells with the scan flip-flops, the
+clock tree and the port and hold buffers, without taps, fill, SRAMs or slice
+copies, so the limits are 1,126 of the slice's 37,560 cells and 231 of the
+top's 7,725. Resized and Vt-swapped cells keep their place and are reported
+apart. Each round is proved equivalent to the frozen netlist. The base RTL and
+scripts stay as they are, and each round is a script on the base database
+with its own sign-off configuration.
+
+At 833 ps the slice's pin budgets give the top 60% of the period, 499.8 ps of
+``clk_core``, and 999.6 ps of ``clk_axis`` as in the base (Jishui-FLM
+Interface, Section 5.1). The SLVT share may rise to 28% (Section 14). Flat
+timing of the whole block at 833 ps checks the paths across the slice edges.
+The rounds that were made are recorded in ``runs/eco_slice_1.rst`` and
+``runs/eco_top_1.rst``. The slice took 23 Vt swaps and the top none, against
+the estimate of about 1,200 and 250 instances made before layout.
 
 -------------------
 17. Open figures
@@ -1117,5 +1127,4 @@ routed utilization (55.5%, run slice_route_5).
 Figure                                                                 Source
 ====================================================================== ==========================
 SRAM read and write budgets, clock advance 50 and 28 ps, hold buffers  SRAM model (typical only)
-ECO round sizes, about 1,200 and 250 instances                         base netlist
 ====================================================================== ==========================

@@ -63,8 +63,14 @@ Records:
   slice_route_5 and top_route_5, their sign-off runs slice_signoff_4 (SIGNOFF
   PASS) and top_signoff_4, and flat_timing_3 and own_checks_2. The runs
   before it are of the three-user design.
-- :doc:`eco_slice_1` and :doc:`eco_top_1` cover the first 1.2 GHz ECO
-  rounds, tried on copies of the two-user base (figures at 833 ps).
+- :doc:`eco_slice_1` and :doc:`eco_top_1` cover the 1.2 GHz ECO rounds on
+  the two-user base (figures at 833 ps), the corrected workload case, their
+  sign-off runs slice_1200_signoff_2 and top_1200_signoff_2 (SIGNOFF PASS),
+  flat_timing_1200_1 and own_checks_1200_1. The base configurations were run
+  again with the corrected case (slice_signoff_5 and top_signoff_5, SIGNOFF
+  PASS).
+- :doc:`release` covers release_1, the ``make signoff`` from a fresh clone of
+  the release commit.
 
 The whole flow was also run from a fresh clone (run clean_signoff_1): ``make
 signoff THREADS=6 SIGNOFF_RECORD=``, started on commit d911acd and updated to

@@ -1,5 +1,5 @@
 name,figure,value
-flm_slice,bench_cycles,10666
+flm_slice,bench_cycles,10793
 flm_slice,bench_dac_samples_per_kcycle,1000
 flm_slice,bench_user_samples_per_kcycle,8000
 flm_slice,bench_users,8
@@ -11,12 +11,30 @@ flm_slice,exceptions,12
 flm_slice,hold_slack_ns,0.005126
 flm_slice,max_delays_ns,10.868
 flm_slice,period_ns,0.868
-flm_slice,power_mw,34.4862
+flm_slice,power_mw,34.3806
 flm_slice,setup_slack_ns,0.03969
 flm_slice,synth_cells,35383
 flm_slice,timed_endpoints,14396
 flm_slice,wire_length_um,122371
-jishui_flm,bench_cycles,10666
+flm_slice_1200,bench_cycles,10824
+flm_slice_1200,bench_dac_samples_per_kcycle,1000
+flm_slice_1200,bench_user_samples_per_kcycle,8000
+flm_slice_1200,bench_users,8
+flm_slice_1200,cell_area_um2,4641.91
+flm_slice_1200,cells_added_moved_pct,0
+flm_slice_1200,core_area_um2,9400.25
+flm_slice_1200,die_area_um2,9443.17
+flm_slice_1200,excepted_endpoints,128
+flm_slice_1200,exceptions,12
+flm_slice_1200,hold_slack_ns,0.004922
+flm_slice_1200,max_delays_ns,10.833
+flm_slice_1200,period_ns,0.833
+flm_slice_1200,power_mw,35.3804
+flm_slice_1200,setup_slack_ns,0.026012
+flm_slice_1200,synth_cells,35383
+flm_slice_1200,timed_endpoints,14396
+flm_slice_1200,wire_length_um,122371
+jishui_flm,bench_cycles,10793
 jishui_flm,bench_dac_samples_per_kcycle,1000
 jishui_flm,bench_user_samples_per_kcycle,8000
 jishui_flm,bench_users,8
@@ -25,12 +43,31 @@ jishui_flm,core_area_um2,43313.9
 jishui_flm,die_area_um2,43409.5
 jishui_flm,excepted_endpoints,716
 jishui_flm,exceptions,32
-jishui_flm,hold_slack_ns,0.009544
+jishui_flm,hold_slack_ns,0.009116
 jishui_flm,max_delays_ns,12.534
 jishui_flm,period_ns,0.868
-jishui_flm,power_mw,158.971
-jishui_flm,setup_slack_ns,0.126665
+jishui_flm,power_mw,158.539
+jishui_flm,setup_slack_ns,0.126358
 jishui_flm,synth_cells,6638
 jishui_flm,timed_endpoints,9640
 jishui_flm,user_samples_per_kcycle_each,1000
-jishui_flm,wire_length_um,94420.3
+jishui_flm,wire_length_um,94432.7
+jishui_flm_1200,bench_cycles,10824
+jishui_flm_1200,bench_dac_samples_per_kcycle,1000
+jishui_flm_1200,bench_user_samples_per_kcycle,8000
+jishui_flm_1200,bench_users,8
+jishui_flm_1200,cell_area_um2,1223.55
+jishui_flm_1200,cells_added_moved_pct,0
+jishui_flm_1200,core_area_um2,43313.9
+jishui_flm_1200,die_area_um2,43409.5
+jishui_flm_1200,excepted_endpoints,716
+jishui_flm_1200,exceptions,32
+jishui_flm_1200,hold_slack_ns,0.009116
+jishui_flm_1200,max_delays_ns,12.499
+jishui_flm_1200,period_ns,0.833
+jishui_flm_1200,power_mw,162.972
+jishui_flm_1200,setup_slack_ns,0.093196
+jishui_flm_1200,synth_cells,6638
+jishui_flm_1200,timed_endpoints,9640
+jishui_flm_1200,user_samples_per_kcycle_each,1000
+jishui_flm_1200,wire_length_um,94439.6
