@@ -10,58 +10,74 @@ Jishui-FLM Integration Notes
 segments on a 64-bit AXI4-Stream and hands one summed 16-bit I and Q sample
 per core clock to the DAC transport. It contains four instances of the
 hardened slice ``flm_slice`` (``u_slice0`` to ``u_slice3``) around a central
-spine that holds the top's own logic and two SRAMs. The design is specified
-in Jishui-FLM Specification, and the ports, registers and their timing in
-Jishui-FLM Interface.
+spine that holds the top's own logic and two SRAMs. Each slice serves two
+users, so the block serves eight. The design is specified in Jishui-FLM
+Specification, and the ports, registers and their timing in Jishui-FLM
+Interface.
 
-The block ships in two revisions with the same pins, floorplan, macros and
-clock tree. The base revision runs ``clk_core`` at 1.152 GHz. The 1.2 GHz
-revision is made from the routed base by timing ECO rounds and differs only
-in its cells and in the core period that it meets.
+--------------
+2. Revisions
+--------------
+
+The block ships in two revisions with the same function, pins, floorplan,
+macros and clock tree. The base revision runs ``clk_core`` at 1.152 GHz and
+is built by the flow from RTL. The 1.2 GHz revision is made from the routed
+base of each level by scripted timing ECO rounds, which resize cells and swap
+their threshold voltage. It differs from the base only in those cells and in
+the wiring around them. The two revisions are listed below.
+
+=================== ============================== ==============================
+Item                Base                           1.2 GHz
+=================== ============================== ==============================
+``clk_core``        868 ps (1.152 GHz)             833 ps (1.2 GHz)
+Built by            ``make`` from RTL              ``make eco-top`` from the base
+Constraints         ``flow/LEVEL/func.sdc``        ``eco/LEVEL/func.sdc``
+Sign-off            ``signoff/LEVEL.toml``         ``signoff/LEVEL_1200.toml``
+Build folder        ``build/LEVEL``                ``build/LEVEL_1200``
+Hand-off folder     ``build/handoff/LEVEL``        ``build/handoff/LEVEL_1200``
+SLVT share allowed  20%                            28%
+=================== ============================== ==============================
+
+Both revisions share ``flow/LEVEL/scan_shift.sdc``, since the shift mode runs
+every clock at 100 MHz in either. The top of the 1.2 GHz revision is built
+and timed on the slice's 1.2 GHz views.
 
 -----------------
-2. Deliverables
+3. Deliverables
 -----------------
 
-``make`` writes every view under ``build/`` in the checkout, with the ASAP7
-platform read from ``$FLOW_HOME`` (default ``/opt/orfs/flow``). The views, the
-targets that build them and their state today are listed below.
+``make`` builds both revisions of both levels under ``build/`` in the
+checkout, with the ASAP7 platform read from ``$FLOW_HOME`` (default
+``/opt/orfs/flow``), and copies the views into ``build/handoff/``. Each
+hand-off folder holds the files below, named after the level.
 
-===== ================================================ =============== ==================================
-Level View                                             Target          State
-===== ================================================ =============== ==================================
-slice ``flm_slice/synth.v``, synthesized netlist       ``slice-synth`` built
-slice ``flm_slice/final.odb``, ``final.def`` and       ``slice-final`` signed off, slice_signoff_3
-      ``final.v`` (routed netlist)
-slice ``flm_slice/final_{slow,typical,fast}.spef``     ``slice-final`` signed off, slice_signoff_3
-slice ``flm_slice/final.gds``                          ``slice-final`` signed off, slice_signoff_3
-slice ``flm_slice/flm_slice.lef``, abstract            ``slice-views`` built, run slice_route_3
-slice ``flm_slice/flm_slice_{slow,typical,fast}.lib``  ``slice-views`` built, run slice_route_3
-top   ``jishui_flm/synth.v``, slices as black boxes    ``top-synth``   built
-top   ``jishui_flm/final.odb``, ``final.def``,         ``top-final``   signed off, top_signoff_3
-      ``final.v``, ``final.gds`` and SPEF
-top   ``jishui_flm/jishui_flm.lef`` and                ``top-views``   built, run top_route_4
-      ``jishui_flm_{slow,typical,fast}.lib``
-===== ================================================ =============== ==================================
+================================== ============================================
+File                               Content
+================================== ============================================
+``LEVEL.odb``                      routed database
+``LEVEL.gds``                      layout, with the slices merged in at the top
+``LEVEL.lef``                      abstract
+``LEVEL_{slow,typical,fast}.lib``  timing model of one corner, functional mode
+``LEVEL.v``                        routed netlist
+``LEVEL_{slow,typical,fast}.spef`` parasitics
+``LEVEL_func.sdc``                 constraints of the functional mode
+``LEVEL_scan_shift.sdc``           constraints of the shift mode
+================================== ============================================
 
-``make`` (or ``make handoff``) copies the views of both levels, with the SDC
-of each mode, into ``build/handoff/flm_slice`` and ``build/handoff/jishui_flm``.
 Each Liberty file is written in a session with its corner alone, from the
-functional SDC without its driving cell.
-
-The constraints are source files, one for each mode and level:
-``flow/flm_slice/func.sdc``, ``flow/flm_slice/scan_shift.sdc``,
-``flow/jishui_flm/func.sdc`` and ``flow/jishui_flm/scan_shift.sdc``. Each
-sources ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` counts every port
-delay from the mean clock arrival at the block's own registers, and switches
-to propagated clocks when ``::clock_tree_built`` is set. The slice Liberty
-files are written from the functional constraints only, so they model the
-``func`` mode. The kit has one set of extraction rules, so the three SPEF
-files hold the same parasitics. The SRAM macro has no layout, and its cell is
+functional SDC without its driving cell, so the files model the ``func`` mode
+only. The kit has one set of extraction rules, so the three SPEF files of a
+level hold the same parasitics. The SRAM macro has no layout, and its cell is
 left empty in the GDS.
 
+The constraints are source files. Each sources ``/opt/signoff/sdc.tcl``,
+whose ``at_mean_arrival`` counts every port delay from the mean clock arrival
+at the block's own registers, and switches to propagated clocks when
+``::clock_tree_built`` is set. The 1.2 GHz files differ from the base only in
+the core period and in the limits derived from it.
+
 -------------------------
-3. Pins and port timing
+4. Pins and port timing
 -------------------------
 
 Every port sits at the edge nearest the logic behind it, on every second
@@ -82,8 +98,8 @@ south the other ``scan_*`` pins at the spine's south end             16    M5, M
 ===== ============================================================== ===== =========
 
 Every data port is registered in the block on the rising edge of its clock.
-The budgets are the external delays of the specification, in picoseconds that
-stay the same in both revisions, and are listed below. The SDC assumes a
+The budgets are the external delays of the specification, in picoseconds
+that are the same in both revisions. They are listed below. The SDC assumes a
 ``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output.
 
 ============================================================== ============ ========= ======================
@@ -100,21 +116,32 @@ Ports                                                          Clock        Dire
 
 The reset pins are asynchronous and carry no budget.
 
+The slice's own ports are timed with 60% of each period outside the slice,
+and flat timing of the whole block checks the paths across its edge. The
+slice budgets of the two revisions are listed below.
+
+============================ ============ ========== ==========
+Slice ports                  Clock        Base       1.2 GHz
+============================ ============ ========== ==========
+core inputs and outputs      ``clk_core`` 520.8 ps   499.8 ps
+axis inputs and outputs      ``clk_axis`` 999.6 ps   999.6 ps
+============================ ============ ========== ==========
+
 ----------------------
-4. Clocks and resets
+5. Clocks and resets
 ----------------------
 
 The three clocks are asynchronous to one another, and the block relies on no
 phase or frequency relation between them. Every crossing goes through a
 two-flop synchronizer. The clocks are listed below.
 
-============ ========================= ========== ======================
-Clock        func                      scan_shift Enters at
-============ ========================= ========== ======================
-``clk_core`` 868 ps, 833 ps at 1.2 GHz 10 ns      east mouth
-``clk_axis`` 1,666 ps                  10 ns      west mouth
-``clk_ring`` 10 ns                     10 ns      spine's north end
-============ ========================= ========== ======================
+============ ================================ ========== ======================
+Clock        func                             scan_shift Enters at
+============ ================================ ========== ======================
+``clk_core`` 868 ps base, 833 ps at 1.2 GHz   10 ns      east mouth
+``clk_axis`` 1,666 ps                         10 ns      west mouth
+``clk_ring`` 10 ns                            10 ns      spine's north end
+============ ================================ ========== ======================
 
 Each reset pin is active low and may be asserted and released at any time,
 in any order, because it feeds only two-flop synchronizers. Every other
@@ -139,8 +166,12 @@ in each case if a synchronizer goes metastable). What a reset of one domain
 alone does is given in Jishui-FLM Specification, Section 2.3, and the bounds
 at the ports in Jishui-FLM Interface, Section 8.4.
 
+The ingress carries four samples per ``clk_axis`` cycle, so at 1.2 GHz the
+users together may take at most 2.0 samples per core clock, less the segment
+beats, against 2.083 in the base (Jishui-FLM Specification, Section 4.2).
+
 ----------------------
-5. Power and IR drop
+6. Power and IR drop
 ----------------------
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
@@ -149,40 +180,50 @@ chip grid joins from above. The top's M7 joins the slices' M6 supply pins
 and its own M1, M2, M5 and M6 grid in the spine and channels.
 
 The static drop limit of 3% per rail, measured from the M7 pins, is shared as
-1% in the slice and 2% in the top, because the two drops add. The grids are
-built to 0.9% and 1.8% so that the 1.2 GHz revision, which draws about 4%
-more at the same activity, stays within them. Each SRAM is assumed to draw
-3 mW. No drop has been signed off. The placed top reads 0.61% on ``VDD`` and
-0.58% on ``VSS`` with each slice taken as 42 mW (estimate, top_place_2).
+1% in the slice and 2% in the top, because the two drops add. Each SRAM is
+assumed to draw 3 mW. The figures of each revision, from the sustained
+workload's activity at TT, are listed below. They rest on the typical-only
+SRAM model and are estimates.
+
+====================== ======== ======== =========
+Figure                 Base     1.2 GHz  Run
+====================== ======== ======== =========
+slice power            34.4 mW  35.4 mW  release_1
+slice drop, worst rail 0.41%    0.42%    release_1
+top drop, worst rail   0.61%    0.64%    release_1
+whole block power      158.5 mW 163.0 mW release_1
+====================== ======== ======== =========
 
 ---------
-6. Scan
+7. Scan
 ---------
 
 Every flip-flop is scanned. Each clock domain has its own chains, stitched by
 location after placement, and no chain ends on a synchronizer's first stage.
-The chains are listed below with their lengths in the placed databases.
+The ECO rounds change no flip-flop and no chain. The chains are listed below
+with their lengths in the routed databases (slice_route_5, top_route_5).
 
-=========== ==================================== ============ ============ =============
-Index       Chain                                Clock        Flip-flops   Run
-=========== ==================================== ============ ============ =============
-2s          core chain of slice s (s = 0 to 3)   ``clk_core`` 4,982        slice_place_4
-2s+1        axis chain of slice s                ``clk_axis`` 150          slice_place_4
-8           top core chain                       ``clk_core`` 1,695        top_place_2
-9           top axis chain                       ``clk_axis`` 437          top_place_2
-10          top ring chain                       ``clk_ring`` 378          top_place_2
-=========== ==================================== ============ ============ =============
+=========== ==================================== ============ ============
+Index       Chain                                Clock        Flip-flops
+=========== ==================================== ============ ============
+2s          core chain of slice s (s = 0 to 3)   ``clk_core`` 3,361
+2s+1        axis chain of slice s                ``clk_axis`` 122
+8           top core chain                       ``clk_core`` 1,245
+9           top axis chain                       ``clk_axis`` 367
+10          top ring chain                       ``clk_ring`` 294
+=========== ==================================== ============ ============
 
 In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``scan_shift`` both
 are 1, all three clocks run at 100 MHz and every lane clock gate passes its
 clock through its test enable. The slice core chains set the shift length at
-4,982 cycles (49.8 us). Only the shift mode has constraints of its own.
+3,361 cycles (33.6 us). Only the shift mode has constraints of its own.
 
 ----------
-7. Sizes
+8. Sizes
 ----------
 
-The figures below come from the routed databases of the base revision.
+The figures below come from the routed databases, and are the same in both
+revisions.
 
 ====================================== ======================== ==============
 Item                                   Size                     Run
@@ -191,6 +232,8 @@ die                                    177.066 um x 245.160 um  top_route_5
 spine                                  18.090 um wide           top_route_5
 west and east channels                 7.128 um wide            top_route_5
 slice, long edge vertical in R0        79.488 um x 118.800 um   slice_route_5
+slice cells                            37,560                   slice_route_5
+top cells, slices excluded             7,725                    top_route_5
 ====================================== ======================== ==============
 
 The slices are placed R0 at north-west, MY at north-east, MX at south-west and
@@ -198,21 +241,60 @@ R180 at south-east, each with its pin edge facing the spine. The slices route
 on M1 to M6 and the top on M1 to M7, crossing the slices on M7 only.
 
 -----------------------------
-8. SRAM model and estimates
+9. SRAM model and estimates
 -----------------------------
 
 All ten SRAMs are the kit's ``fakeregfile_128x64``, eight in the slices and
 two in the spine. Its Liberty is typical only (218 ps from read clock to data,
 50 ps setup and hold) and is derated by 10% at every corner. Every figure
 that rests on it is an estimate: the SRAM paths at SS and FF, the SRAM arcs of
-the slice Liberty, and the IR drop with 3 mW per macro. The kit's behavioural
-model has other port names, so the project keeps its own in
+the slice Liberty, the power and the IR drop with 3 mW per macro. The kit's
+behavioural model has other port names, so the project keeps its own in
 ``macros/fakeregfile_128x64.v``.
 
----------------
-9. Open items
----------------
+--------------
+10. ECO rounds
+--------------
 
-The base revision is signed off at both levels (slice_signoff_3 and
-top_signoff_3), and the project's own checks pass on the routed databases.
-The 1.2 GHz revision is open.
+Each level of the 1.2 GHz revision took one round, scripted in
+``eco/LEVEL/round_1.tcl`` with the steps shared in ``eco/round.tcl``. A
+round reads the routed base with its parasitics, holds the clock tree, swaps
+Vt and resizes on the worst paths first, buffers only where that is not
+enough, legalizes only the changed cells, and reroutes their nets. The rounds
+and their records are listed below.
+
+=========== =================================== ==================== ===========================
+Round       Changes                             Setup SS, hold FF    Record
+=========== =================================== ==================== ===========================
+slice, 1    23 cells swapped to SLVT, none      +26.0 ps, +4.9 ps    ``runs/eco_slice_1.rst``
+            added or moved (0% of 37,560)
+top, 1      none (0% of 7,725)                  +93.2 ps, +7.5 ps    ``runs/eco_top_1.rst``
+=========== =================================== ==================== ===========================
+
+The slack figures are sign-off's at 833 ps in run release_1. Before the
+rounds the base read +4.7 ps in the slice and +91.9 ps at the top at 833 ps.
+
+-----------------------------
+11. Sign-off of each revision
+-----------------------------
+
+``make signoff`` rebuilds both revisions from a clean checkout and runs
+``signoff run`` on all four configurations, then the project's own checks:
+floorplan measurements and the SLVT share on each revision's databases, the
+scan-shift simulation through every chain of each revision, the four-state
+simulation after reset on the synthesized netlists, which the ECO leaves
+unchanged, and flat timing of the block with its four slice copies at 868 ps
+and at 833 ps, in both modes at SS and FF.
+
+Each 1.2 GHz configuration includes the same locked limits as the base, and
+its ``[frozen]`` table starts from the base's routed database and keeps the
+ports, the logic, the pins and their order, the outline and the clock tree.
+Its own goals are a period of at most 0.8334 ns and at most 3% of the base's
+placed cells added or moved.
+
+Both revisions are signed off at both levels. A ``make signoff`` from a
+fresh clone of the release commit (run release_1, recorded in
+``runs/release.rst``) gave SIGNOFF PASS for all four configurations, and the
+project's own checks passed. ``signoff/pending`` is empty. The lane clock
+gate of a disabled user cannot be observed from the ports, so no test shows
+that its clock stops (Jishui-FLM Design Review, row M1).

@@ -43,15 +43,15 @@ jishui_flm,core_area_um2,43313.9
 jishui_flm,die_area_um2,43409.5
 jishui_flm,excepted_endpoints,716
 jishui_flm,exceptions,32
-jishui_flm,hold_slack_ns,0.009116
+jishui_flm,hold_slack_ns,0.007451
 jishui_flm,max_delays_ns,12.534
 jishui_flm,period_ns,0.868
-jishui_flm,power_mw,158.539
-jishui_flm,setup_slack_ns,0.126358
+jishui_flm,power_mw,158.535
+jishui_flm,setup_slack_ns,0.127344
 jishui_flm,synth_cells,6638
 jishui_flm,timed_endpoints,9640
 jishui_flm,user_samples_per_kcycle_each,1000
-jishui_flm,wire_length_um,94432.7
+jishui_flm,wire_length_um,94437.1
 jishui_flm_1200,bench_cycles,10824
 jishui_flm_1200,bench_dac_samples_per_kcycle,1000
 jishui_flm_1200,bench_user_samples_per_kcycle,8000
@@ -62,12 +62,12 @@ jishui_flm_1200,core_area_um2,43313.9
 jishui_flm_1200,die_area_um2,43409.5
 jishui_flm_1200,excepted_endpoints,716
 jishui_flm_1200,exceptions,32
-jishui_flm_1200,hold_slack_ns,0.009116
+jishui_flm_1200,hold_slack_ns,0.007451
 jishui_flm_1200,max_delays_ns,12.499
 jishui_flm_1200,period_ns,0.833
-jishui_flm_1200,power_mw,162.972
-jishui_flm_1200,setup_slack_ns,0.093196
+jishui_flm_1200,power_mw,162.968
+jishui_flm_1200,setup_slack_ns,0.093236
 jishui_flm_1200,synth_cells,6638
 jishui_flm_1200,timed_endpoints,9640
 jishui_flm_1200,user_samples_per_kcycle_each,1000
-jishui_flm_1200,wire_length_um,94439.6
+jishui_flm_1200,wire_length_um,94442.3
