@@ -40,3 +40,13 @@ name           = "*"
 modes          = ["scan_shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Slice rectangle at 3:2 and 56% utilization, fixed at RTL freeze
+# (79.488 x 118.800 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 9444

@@ -107,3 +107,13 @@ min    = 1000
 figure = "user_samples_per_kcycle_each"
 value  = "bench_user_samples_per_kcycle / bench_users"
 min    = 1000
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Four slices, the spine and channels of at most 10 um, fixed at RTL freeze
+# (177.066 x 245.160 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 43410
