@@ -14,6 +14,7 @@ THREADS   ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME THREADS
 
+include flow/size.mk
 include flow/common/platform.mk
 include flow/flm_slice/flm_slice.mk
 

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 TOP           := jishui_flm
-TOP_BUILD     := $(BUILD)/$(TOP)
+TOP_BUILD     := $(BUILD)/$(TOP_CONFIG)
 TOP_FLOW      := flow/$(TOP)
 TOP_LOGS      := $(TOP_BUILD)/logs
 TOP_REPORTS   := $(TOP_BUILD)/reports
@@ -59,7 +59,7 @@ TOP_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
 # -----------------------------------------------------------------------------
 
 $(eval $(call stamp,$(TOP_BUILD)/synth.sum,flow/synth.tcl flow/common/platform.mk $(TOP_RTL), \
-    $(SYNTH_LIBS) $(DFF_LIB) $(DONT_USE) $(TOP_ABC_PERIOD) $(TOP_ABC_SCRIPT)))
+    $(SYNTH_LIBS) $(DFF_LIB) $(DONT_USE) $(TOP_ABC_PERIOD) $(TOP_ABC_SCRIPT) $(RTL_DEFINES)))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.sum | $(SYNTH_LIBS)
 	$(call top_run,synth,env TOP=$(TOP) RTL_FILES="$(TOP_RTL)" BLACKBOXES=$(SLICE) NETLIST=$@.tmp \

@@ -15,11 +15,16 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -lib -overwrite $lib
 }
 
-# RTL, with hardened blocks below this level (BLACKBOXES) emptied
+# RTL at the size of the build, with hardened blocks below this level
+# (BLACKBOXES) emptied
 set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]
 set emptied {}
 foreach module $blackboxes { lappend emptied --blackboxed-module $module }
-read_slang -D SYNTHESIS {*}$emptied --top $top {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) { lappend defines -D $define }
+}
+read_slang -D SYNTHESIS {*}$defines {*}$emptied --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
 # A hardened block's instance keeps no parameters, which OpenROAD's reader

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 SLICE         := flm_slice
-SLICE_BUILD   := $(BUILD)/$(SLICE)
+SLICE_BUILD   := $(BUILD)/$(SLICE_CONFIG)
 SLICE_FLOW    := flow/$(SLICE)
 SLICE_LOGS    := $(SLICE_BUILD)/logs
 SLICE_REPORTS := $(SLICE_BUILD)/reports
@@ -52,7 +52,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 # -----------------------------------------------------------------------------
 
 $(eval $(call stamp,$(SLICE_BUILD)/synth.sum,flow/synth.tcl flow/common/platform.mk $(SLICE_RTL), \
-    $(SYNTH_LIBS) $(DFF_LIB) $(DONT_USE) $(SLICE_ABC_PERIOD) $(SLICE_ABC_SCRIPT)))
+    $(SYNTH_LIBS) $(DFF_LIB) $(DONT_USE) $(SLICE_ABC_PERIOD) $(SLICE_ABC_SCRIPT) $(RTL_DEFINES)))
 
 $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.sum | $(SYNTH_LIBS)
 	$(call slice_run,synth,env TOP=$(SLICE) RTL_FILES="$(SLICE_RTL)" NETLIST=$@.tmp \
