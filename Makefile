@@ -28,9 +28,27 @@ include flow/flm_slice/flm_slice.mk
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: all synth place handoff measure signoff ci clean
+.PHONY: all synth place handoff measure signoff signoff-size ci clean
 
-all: handoff
+# Both sizes side by side, each in a make of its own with its output in a log
+# under build/, then both logs. Each size's own targets build one size, the
+# eight-user design by default and the derivative with USERS_PER_SLICE=3.
+SIZES := 2 3
+
+# $(call both_sizes,TARGET)
+both_sizes = \
+	mkdir -p $(BUILD); status=0; \
+	for size in $(SIZES); do \
+	    { $(MAKE) --no-print-directory USERS_PER_SLICE=$$size $(1) > $(BUILD)/$(1)_users$$size.log 2>&1 \
+	      || echo $$size >> $(BUILD)/$(1).failed; } & \
+	done; \
+	rm -f $(BUILD)/$(1).failed; wait; \
+	for size in $(SIZES); do echo "== make USERS_PER_SLICE=$$size $(1)"; cat $(BUILD)/$(1)_users$$size.log; done; \
+	test ! -s $(BUILD)/$(1).failed || { echo "$(1) failed at USERS_PER_SLICE=$$(cat $(BUILD)/$(1).failed | tr '\n' ' ')"; status=1; }; \
+	exit $$status
+
+all:
+	@$(call both_sizes,handoff)
 
 synth: slice-synth $(TOP_SYNTH)
 
@@ -41,8 +59,8 @@ place: slice-place $(TOP_PLACE)
 # -----------------------------------------------------------------------------
 
 # Database, GDS, abstract, timing models, netlist, parasitics and constraints of each
-# level, gathered under build/handoff: the base revision in LEVEL/, the
-# 1.2 GHz revision in LEVEL_1200/
+# level of this size, gathered under build/handoff by configuration name: the
+# base revision in CONFIG/, the 1.2 GHz revision in CONFIG_1200/
 HANDOFF := $(BUILD)/handoff
 
 # $(call handoff_level,BUILD FOLDER,LEVEL,HANDOFF FOLDER,FUNC SDC)
@@ -59,11 +77,11 @@ define handoff_level
 endef
 
 handoff: slice-views top-views eco-top
-	$(call handoff_level,$(SLICE_BUILD),$(SLICE),$(HANDOFF)/$(SLICE),flow/$(SLICE)/func.sdc)
-	$(call handoff_level,$(TOP_BUILD),$(TOP),$(HANDOFF)/$(TOP),flow/$(TOP)/func.sdc)
-	$(call handoff_level,$(ECO_SLICE),$(SLICE),$(HANDOFF)/$(SLICE)_1200,$(ECO_SLICE_SDC))
-	$(call handoff_level,$(ECO_TOP),$(TOP),$(HANDOFF)/$(TOP)_1200,$(ECO_TOP_SDC))
-	@ls -l $(HANDOFF)/*
+	$(call handoff_level,$(SLICE_BUILD),$(SLICE),$(HANDOFF)/$(SLICE_CONFIG),flow/$(SLICE)/func.sdc)
+	$(call handoff_level,$(TOP_BUILD),$(TOP),$(HANDOFF)/$(TOP_CONFIG),flow/$(TOP)/func.sdc)
+	$(call handoff_level,$(ECO_SLICE),$(SLICE),$(HANDOFF)/$(SLICE_CONFIG)_1200,$(ECO_SLICE_SDC))
+	$(call handoff_level,$(ECO_TOP),$(TOP),$(HANDOFF)/$(TOP_CONFIG)_1200,$(ECO_TOP_SDC))
+	@ls -l $(HANDOFF)/$(SLICE_CONFIG)* $(HANDOFF)/$(TOP_CONFIG)*
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -81,11 +99,11 @@ measure_levels = \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level slice \
 	    --odb $(1) --settings flow/flm_slice/flm_slice.mk \
 	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
-	    --layers-proc set_slice_layers --limits signoff/flm_slice.limits.toml \
+	    --layers-proc set_slice_layers --limits signoff/$(SLICE_CONFIG).limits.toml \
 	    --util $(SLICE_ROUTED_BAND) --slvt $(3) --legal || status=1; \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level top \
 	    --odb $(2) --settings flow/jishui_flm.mk --settings flow/common/platform.tcl \
-	    --layers-proc set_top_layers --limits signoff/jishui_flm.limits.toml \
+	    --layers-proc set_top_layers --limits signoff/$(TOP_CONFIG).limits.toml \
 	    --halo 1.08 1.08 --slvt $(3) --legal || status=1
 
 .PHONY: measure-1200
@@ -100,31 +118,37 @@ measure-1200:
 	$(call measure_levels,$(ECO_SLICE)/final.odb,$(ECO_TOP)/final.odb,$(ECO_SLVT_SHARE)); \
 	exit $$status
 
-# Both revisions of every level from RTL to GDS and views, then sign-off of
-# all four configurations and the project's own checks. Each slice run comes
-# before its top's, which reads the slice's report. Every step runs even when
-# an earlier one fails.
+# Both sizes, each with both revisions of every level from RTL to GDS and
+# views, then sign-off of its four configurations and the project's own
+# checks. Each slice run comes before its top's, which reads the slice's
+# report. Every step runs even when an earlier one fails.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 CI_OUT         := $(BUILD)/signoff
+SIZE_FAILED    := $(CI_OUT)/failed_users$(USERS_PER_SLICE)
 
 # $(call signoff_pair,SLICE CONFIG,TOP CONFIG): in the background, output to
 # a log in the run's folder
 signoff_pair = \
 	{ signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) \
-	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(CI_OUT)/failed; \
+	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(SIZE_FAILED); \
 	  signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(2) \
-	    > $(CI_OUT)/$(2).log 2>&1 || echo $(2) >> $(CI_OUT)/failed; } &
+	    > $(CI_OUT)/$(2).log 2>&1 || echo $(2) >> $(SIZE_FAILED); } &
 
-signoff: handoff
+SIZE_CONFIGS := $(SLICE_CONFIG) $(TOP_CONFIG) $(SLICE_CONFIG)_1200 $(TOP_CONFIG)_1200
+
+signoff:
+	@$(call both_sizes,signoff-size)
+
+signoff-size: handoff
 	@status=0; \
-	mkdir -p $(CI_OUT); rm -f $(CI_OUT)/failed; \
-	$(call signoff_pair,flm_slice,jishui_flm) \
-	$(call signoff_pair,flm_slice_1200,jishui_flm_1200) \
+	mkdir -p $(CI_OUT); rm -f $(SIZE_FAILED); \
+	$(call signoff_pair,$(SLICE_CONFIG),$(TOP_CONFIG)) \
+	$(call signoff_pair,$(SLICE_CONFIG)_1200,$(TOP_CONFIG)_1200) \
 	wait; \
-	for config in flm_slice jishui_flm flm_slice_1200 jishui_flm_1200; do \
+	for config in $(SIZE_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; cat $(CI_OUT)/$$config.log; done; \
-	test ! -s $(CI_OUT)/failed || { echo "sign-off failed: $$(cat $(CI_OUT)/failed | tr '\n' ' ')"; status=1; }; \
+	test ! -s $(SIZE_FAILED) || { echo "sign-off failed: $$(cat $(SIZE_FAILED) | tr '\n' ' ')"; status=1; }; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory measure-1200 || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
@@ -140,10 +164,12 @@ signoff: handoff
 
 # Function and constraints of both levels, the slice through global placement
 # with its flow checks, and the floorplan and scan targets on that database.
+# The twelve-user derivative gets its function runs and the constraint checks
+# on its synthesized netlists; its mutants and coverage run in make signoff.
 
-.PHONY: ci-function ci-early ci-floorplan ci-model
+.PHONY: ci-function ci-early ci-floorplan ci-model ci-derivative
 
-ci: ci-function slice-ci $(TOP_CI) ci-early ci-floorplan ci-model
+ci: ci-function slice-ci $(TOP_CI) ci-early ci-floorplan ci-model ci-derivative
 
 ci-function:
 	signoff lock
@@ -169,6 +195,17 @@ ci-floorplan: slice-global-place
 	    --layers-proc set_slice_layers --limits signoff/flm_slice.limits.toml \
 	    --util $(CI_UTILIZATION_BAND) --slvt $(SLVT_LIMIT)
 	python3 -m pytest -q tests/test_check_floorplan.py
+
+ci-derivative:
+	signoff run signoff/jishui_flm12.toml --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm12
+	signoff run signoff/flm12_slice.toml --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_flm12_slice
+	$(MAKE) --no-print-directory USERS_PER_SLICE=3 slice-synth top-synth
+	signoff run signoff/flm12_slice.toml --early $(BUILD)/flm12_slice/synth.v \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_flm12_slice_early
+	signoff run signoff/jishui_flm12.toml --early $(BUILD)/jishui_flm12/synth.v \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm12_early
 
 ci-model:
 	python3 -m pytest -q model/test_flm_model.py tests/test_checks.py tests/test_flat_timing.py

@@ -3,15 +3,15 @@
 # Scan shift, four-state and flat timing checks
 # -----------------------------------------------------------------------------
 
-CHECKS_BUILD  := $(BUILD)/checks
+CHECKS_BUILD  := $(BUILD)/$(CHECKS_NAME)
 CHECK_THREADS ?= 4
 
 # Each check reads the latest stitched database of its level as it stands and
 # never rebuilds it, so run it after the flow has written one.
 SCAN_STAGES    := final route global_route cts placed repair_timing repair_design stitch
 latest_odb      = $(firstword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BUILD)/$(1)/$(stage).odb)))
-SCAN_SLICE_ODB ?= $(call latest_odb,flm_slice)
-SCAN_TOP_ODB   ?= $(call latest_odb,jishui_flm)
+SCAN_SLICE_ODB ?= $(call latest_odb,$(SLICE_CONFIG))
+SCAN_TOP_ODB   ?= $(call latest_odb,$(TOP_CONFIG))
 
 # A deliberate fault in a copy of the netlist, to see a check fail:
 # SCAN_SLICE_FAULT or SCAN_TOP_FAULT as link:CHAIN:INDEX, enable:CHAIN:INDEX
@@ -20,8 +20,8 @@ SCAN_SLICE_FAULT ?=
 SCAN_TOP_FAULT   ?=
 FOUR_STATE_FAULT ?=
 
-FOUR_STATE_SLICE_NETLIST ?= $(BUILD)/flm_slice/synth.v
-FOUR_STATE_TOP_NETLIST   ?= $(BUILD)/jishui_flm/synth.v
+FOUR_STATE_SLICE_NETLIST ?= $(SLICE_BUILD)/synth.v
+FOUR_STATE_TOP_NETLIST   ?= $(TOP_BUILD)/synth.v
 
 .PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-1200 four-state checks-test
 
@@ -42,11 +42,11 @@ scan-sim:
 
 # The same on the 1.2 GHz revision's databases
 scan-sim-1200:
-	@$(MAKE) --no-print-directory scan-sim SCAN_SLICE_ODB=$(BUILD)/flm_slice_1200/final.odb \
-	    SCAN_TOP_ODB=$(BUILD)/jishui_flm_1200/final.odb CHECKS_BUILD=$(BUILD)/checks_1200
+	@$(MAKE) --no-print-directory scan-sim SCAN_SLICE_ODB=$(ECO_SLICE)/final.odb \
+	    SCAN_TOP_ODB=$(ECO_TOP)/final.odb CHECKS_BUILD=$(CHECKS_BUILD)_1200
 
 four-state:
-	python3 tests/four_state.py --out $(CHECKS_BUILD)/four_state \
+	python3 tests/four_state.py --out $(CHECKS_BUILD)/four_state --users-per-slice $(USERS_PER_SLICE) \
 	    --slice-netlist $(FOUR_STATE_SLICE_NETLIST) --top-netlist $(FOUR_STATE_TOP_NETLIST) \
 	    $(if $(FOUR_STATE_FAULT),--fault '$(FOUR_STATE_FAULT)')
 
@@ -72,13 +72,13 @@ FLAT_TIMING_CORNERS ?= slow,fast
 
 flat-timing: $(LIBS_SS) $(LIBS_FF)
 	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing \
-	    --top-netlist $(BUILD)/jishui_flm/final.v --slice-netlist $(BUILD)/flm_slice/final.v \
-	    --top-spef-dir $(BUILD)/jishui_flm --slice-spef-dir $(BUILD)/flm_slice \
+	    --top-netlist $(TOP_BUILD)/final.v --slice-netlist $(SLICE_BUILD)/final.v \
+	    --top-spef-dir $(TOP_BUILD) --slice-spef-dir $(SLICE_BUILD) \
 	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --gate-test-pin scan_shift=ICG*:SE
 
 flat-timing-1200: $(LIBS_SS) $(LIBS_FF)
 	python3 tests/flat_timing.py --out $(CHECKS_BUILD)/flat_timing_1200 \
-	    --top-netlist $(BUILD)/jishui_flm_1200/final.v --slice-netlist $(BUILD)/flm_slice_1200/final.v \
-	    --top-spef-dir $(BUILD)/jishui_flm_1200 --slice-spef-dir $(BUILD)/flm_slice_1200 \
-	    --sdc func=eco/jishui_flm/func.sdc \
+	    --top-netlist $(ECO_TOP)/final.v --slice-netlist $(ECO_SLICE)/final.v \
+	    --top-spef-dir $(ECO_TOP) --slice-spef-dir $(ECO_SLICE) \
+	    --sdc func=$(ECO_TOP_SDC) \
 	    --modes $(FLAT_TIMING_MODES) --corners $(FLAT_TIMING_CORNERS) --gate-test-pin scan_shift=ICG*:SE

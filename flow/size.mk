@@ -13,13 +13,28 @@ ifeq ($(USERS_PER_SLICE),2)
 
 SLICE_CONFIG := flm_slice
 TOP_CONFIG   := jishui_flm
+CHECKS_NAME  := checks
 RTL_DEFINES  :=
 
 else ifeq ($(USERS_PER_SLICE),3)
 
 SLICE_CONFIG := flm12_slice
 TOP_CONFIG   := jishui_flm12
+CHECKS_NAME  := checks12
 RTL_DEFINES  := FLM_USERS_PER_SLICE=3
+
+# The eight-user slice, sized with growth 1.05, routed at 55.5%, so its cells
+# grew about 1.04 times from the scan netlist. The same growth puts the
+# derivative's outline at 56% of its own content.
+SLICE_GROWTH := 1.04
+
+# The 145 um spine edge puts the south end of a serpentine chain 140 um from
+# the scan pins at its north end, so the chains return north
+SLICE_SCAN_RETURN := 1
+
+# Slice power in the top's own drop estimate, as the older three-user slice
+# drew in its sign-off run (52.5 mW, slice_signoff_3)
+TOP_SLICE_POWER_MW := 52
 
 else
 $(error USERS_PER_SLICE is 2 or 3, not $(USERS_PER_SLICE))

@@ -51,13 +51,14 @@ def hold_flop(text, pattern, folder, label):
     return copy
 
 
-def simulate(folder, name, bench, sources):
+def simulate(folder, name, bench, sources, users_per_slice):
     image = folder / f"{name}.vvp"
     log = folder / f"{name}.log"
     started = time.time()
     with open(log, "w") as file:
-        built = subprocess.run(["iverilog", "-g2012", "-o", str(image), "-s", bench, str(TESTBENCH),
-                                *map(str, sources)], stdout=file, stderr=subprocess.STDOUT)
+        built = subprocess.run(["iverilog", "-g2012", f"-DFLM_USERS_PER_SLICE={users_per_slice}", "-o", str(image),
+                                "-s", bench, str(TESTBENCH), *map(str, sources)],
+                               stdout=file, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         check(f"{name} built", False, f"see {log}")
         return
@@ -87,6 +88,8 @@ def main():
     parser.add_argument("--runs", default=",".join(RUNS), help=f"some of {', '.join(RUNS)}")
     parser.add_argument("--slice-netlist", default="build/flm_slice/synth.v")
     parser.add_argument("--top-netlist", default="build/jishui_flm/synth.v")
+    parser.add_argument("--users-per-slice", type=int, default=2, choices=(2, 3),
+                        help="size of the netlists: 2 (eight users) or 3 (twelve)")
     parser.add_argument("--fault", help="LEVEL:PATTERN, a flip-flop of the slice or top netlist that keeps "
                                         "its power-up value, in a copy")
     arguments = parser.parse_args()
@@ -117,13 +120,13 @@ def main():
             netlists[level] = hold_flop(netlists[level].read_text(), pattern, folder, level)
 
     if "rtl_slice" in runs:
-        simulate(folder, "rtl_slice", "four_state_slice_tb", rtl + models)
+        simulate(folder, "rtl_slice", "four_state_slice_tb", rtl + models, arguments.users_per_slice)
     if "rtl_top" in runs:
-        simulate(folder, "rtl_top", "four_state_top_tb", rtl + models)
+        simulate(folder, "rtl_top", "four_state_top_tb", rtl + models, arguments.users_per_slice)
     if "gate_slice" in runs:
-        simulate(folder, "gate_slice", "four_state_slice_tb", [netlists["slice"]] + models)
+        simulate(folder, "gate_slice", "four_state_slice_tb", [netlists["slice"]] + models, arguments.users_per_slice)
     if "gate_top" in runs:
-        simulate(folder, "gate_top", "four_state_top_tb", [netlists["top"], netlists["slice"]] + models)
+        simulate(folder, "gate_top", "four_state_top_tb", [netlists["top"], netlists["slice"]] + models, arguments.users_per_slice)
 
     passed = sum(results)
     failed = len(results) - passed

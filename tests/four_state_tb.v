@@ -16,6 +16,11 @@
 `define REACT_EDGES     4
 `define END_PS          600000
 
+// Users per slice of the netlists under test, as in flm_pkg
+`ifndef FLM_USERS_PER_SLICE
+`define FLM_USERS_PER_SLICE 2
+`endif
+
 // Pass and failure counts of one check, printed at the end
 `define CHECK(name, condition, value) \
     begin \
@@ -254,8 +259,9 @@ module four_state_slice_tb;
         forever #833 clk_axis = ~clk_axis;
     end
 
-    // Two lanes, as the slice is hardened
-    localparam LANES = 2;
+    // Lanes of the slice as it is hardened at this size
+    localparam LANES     = `FLM_USERS_PER_SLICE;
+    localparam LANE_BITS = $clog2(LANES);
 
     reg                  epoch_swap = 1'b0;
     wire [16*LANES-1:0]  lane_out_i;
@@ -270,10 +276,10 @@ module four_state_slice_tb;
         .rst_core_n      (rst_core_n),
         .rst_axis_n      (rst_axis_n),
         .chip_wr_valid   (1'b0),
-        .chip_wr_lane    (1'b0),
+        .chip_wr_lane    ({LANE_BITS{1'b0}}),
         .chip_wr_data    (64'd0),
         .seg_wr_valid    (1'b0),
-        .seg_wr_lane     (1'b0),
+        .seg_wr_lane     ({LANE_BITS{1'b0}}),
         .seg_wr_data     (114'd0),
         .epoch_swap      (epoch_swap),
         .lane_en         ({LANES{1'b0}}),

@@ -84,7 +84,9 @@ foreach inst [$block getInsts] {
     }
     lappend boxes $name $box
 }
-if {[llength $boxes] != 4} { lappend failures "[expr {[llength $boxes] / 2}] SRAMs placed, two expected" }
+if {[llength $boxes] != 2 * $::env(USERS_PER_SLICE)} {
+    lappend failures "[expr {[llength $boxes] / 2}] SRAMs placed, $::env(USERS_PER_SLICE) expected"
+}
 verdict $report "macro placement" $failures
 
 # Signal pins on the east edge, on the horizontal layers M4 and M6

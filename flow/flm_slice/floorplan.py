@@ -92,10 +92,10 @@ tcl(f"source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl")
 # SRAMs
 # -----------------------------------------------------------------------------
 
-# One SRAM per lane, lanes in bands from south (lane 0) to north (lane 1).
-# Both stand on the west edge, the one away from the spine, at the middle of
-# their bands and mirrored (MY), so that the M4 pin edge faces east toward the
-# lane's own datapath and the pins.
+# One SRAM per lane, lanes in bands of equal height from south (lane 0) to
+# north. The SRAMs stand in one column on the west edge, the one away from the
+# spine, each at the middle of its band and mirrored (MY), so that the M4 pin
+# edge faces east toward the lane's own datapath and the pins.
 def lane_of(inst):
     match = re.search(r"\[(\d+)\]|lane_?(\d+)", inst.getName())
     if match is None:
@@ -104,8 +104,9 @@ def lane_of(inst):
 
 
 srams.sort(key=lambda inst: (lane_of(inst) is None, lane_of(inst), inst.getName()))
-if len(srams) != 2:
-    raise SystemExit(f"expected two SRAMs, found {len(srams)}")
+lanes = int(os.environ["USERS_PER_SLICE"])
+if len(srams) != lanes:
+    raise SystemExit(f"expected {lanes} SRAMs, one for each lane, found {len(srams)}")
 
 sram_width = srams[0].getMaster().getWidth() / dbu
 sram_height = srams[0].getMaster().getHeight() / dbu

@@ -89,7 +89,23 @@ for clock, index in chains.items():
         x, y = center(inst)
         band = int((height - y) / stripe)
         return band, x if band % 2 == 0 else -x
-    flops.sort(key=order)
+
+    # With SCAN_RETURN set, the chain runs down the west half and back up the
+    # east half, so that it ends at the north end of the east edge, beside
+    # the scan pins of a tall slice. Ending in the south, the last register of
+    # the 145 um derivative slice drove scan_out[0] through five buffers, its
+    # worst path after placement.
+    last_band = max((int(center(inst)[1] / stripe) for inst in flops if center(inst)[0] >= width / 2), default=0)
+
+    def return_order(inst):
+        x, y = center(inst)
+        if x < width / 2:
+            band = int((height - y) / stripe)
+            return 0, band, x if band % 2 == 0 else -x
+        band = int(y / stripe)
+        return 1, band, x if (last_band - band) % 2 == 0 else -x
+
+    flops.sort(key=return_order if os.environ.get("SCAN_RETURN") else order)
 
     # Move the last synchronizer first stage away from the chain's end
     while first_stage.search(flops[-1].getName()):
