@@ -13,6 +13,18 @@ read_sdc $::env(MODE_SDC)
 read_spef $::env(SPEF)
 
 set mode $::env(MODE)
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, so in scan_shift every lane register would go untimed and the report
+# would miss their paths, which sign-off times. Each gate's own test enable
+# is set to 0 here instead, which leaves its enable free and lets the clock
+# through. Without this the 1.2 GHz slice read shift hold at +14.8 ps against
+# sign-off's +4.9 ps, a lane register into a scan input.
+if {$mode eq "scan_shift"} {
+    foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+        set_case_analysis 0 [get_pins [get_full_name $cell]/SE]
+    }
+}
 set corner $::env(CORNER)
 set file [open $::env(REPORT) w]
 
