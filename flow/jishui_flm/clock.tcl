@@ -377,12 +377,20 @@ proc port_registers {ports} {
             lappend ends {*}[get_fanin -to $port -startpoints_only -flat]
         }
     }
-    set registers {}
+    set registers [dict create]
     foreach end $ends {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
-        if {[string match SDF* [[$inst getMaster] getName]]} { lappend registers [$inst findITerm CLK] }
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm CLK]
+            dict set registers [iterm_name $iterm] $iterm
+        }
     }
-    return [lsort -unique $registers]
+
+    # Sorted by pin name. Database handles sort by their addresses, which
+    # differ from run to run, and the tap then took its sinks in another
+    # order each time: two clean builds of the top differed from the tree
+    # stage on.
+    return [lmap name [lsort [dict keys $registers]] {dict get $registers $name}]
 }
 
 # Centre of a group of pins, in dbu
