@@ -196,16 +196,25 @@ ci-floorplan: slice-global-place
 	    --util $(CI_UTILIZATION_BAND) --slvt $(SLVT_LIMIT)
 	python3 -m pytest -q tests/test_check_floorplan.py
 
+# Derivative slice after global placement: a band around the 53.0% that it
+# read there in run flm12_slice_route_1
+CI_DERIVATIVE_BAND ?= 51 55
+
 ci-derivative:
 	signoff run signoff/jishui_flm12.toml --only lock,design,bench \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm12
 	signoff run signoff/flm12_slice.toml --only lock,design,bench \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_flm12_slice
-	$(MAKE) --no-print-directory USERS_PER_SLICE=3 slice-synth top-synth
-	signoff run signoff/flm12_slice.toml --early $(BUILD)/flm12_slice/synth.v \
+	$(MAKE) --no-print-directory USERS_PER_SLICE=3 slice-global-place top-synth
+	signoff run signoff/flm12_slice.toml --early $(BUILD)/flm12_slice/stitch.odb \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_flm12_slice_early
 	signoff run signoff/jishui_flm12.toml --early $(BUILD)/jishui_flm12/synth.v \
 	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm12_early
+	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level slice \
+	    --odb $(BUILD)/flm12_slice/stitch.odb --settings flow/flm_slice/flm_slice.mk \
+	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
+	    --layers-proc set_slice_layers --limits signoff/flm12_slice.limits.toml \
+	    --util $(CI_DERIVATIVE_BAND) --slvt $(SLVT_LIMIT)
 
 ci-model:
 	python3 -m pytest -q model/test_flm_model.py tests/test_checks.py tests/test_flat_timing.py

@@ -23,9 +23,9 @@ TOP_CONFIG   := jishui_flm12
 CHECKS_NAME  := checks12
 RTL_DEFINES  := FLM_USERS_PER_SLICE=3
 
-# The eight-user slice, sized with growth 1.05, routed at 55.5%, so its cells
-# grew about 1.04 times from the scan netlist. The same growth puts the
-# derivative's outline at 56% of its own content.
+# The eight-user slice, sized with growth 1.05 and the floorplan's own tap
+# estimate, routed at 55.5%. Solved back from that result the growth is 1.04,
+# which puts the derivative's outline at 56% of its own content.
 SLICE_GROWTH := 1.04
 
 # The 145 um spine edge puts the south end of a serpentine chain 140 um from
