@@ -31,6 +31,10 @@ endef
 # previous round
 eco_previous = $(word $(1),base $(addprefix round_,$(2)))
 
+# Round N of a level: the size's own script, else the eight-user design's
+# script of that number, whose steps a derivative round repeats
+eco_script = $(firstword $(wildcard eco/$(1)/round_$(3).tcl) eco/$(2)/round_$(3).tcl)
+
 # -----------------------------------------------------------------------------
 # Slice
 # -----------------------------------------------------------------------------
@@ -66,7 +70,7 @@ $(ECO_SLICE)/base.odb: $(ECO_SLICE)/base.sum
 # and fast parasitics of that state. It writes its own for the next round.
 define eco_slice_round
 $$(eval $$(call stamp,$(ECO_SLICE)/round_$(1).sum, \
-    $(ECO_SLICE)/$(call eco_previous,$(1),$(ECO_SLICE_ROUNDS)).odb eco/$(SLICE_CONFIG)/round_$(1).tcl eco/round.tcl \
+    $(ECO_SLICE)/$(call eco_previous,$(1),$(ECO_SLICE_ROUNDS)).odb $(call eco_script,$(SLICE_CONFIG),$(SLICE),$(1)) eco/round.tcl \
     $(ECO_SLICE_SDC) $(COMMON), \
     $(SLICE_CORNERS) $(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_HOLD_MARGIN) $(ECO_CELL_SHARE) $(ECO_SLVT_SHARE) \
     $(SLICE_LAYER_ADJUSTMENT)))
@@ -78,7 +82,7 @@ $(ECO_SLICE)/round_$(1).odb: $(ECO_SLICE)/round_$(1).sum | $(LIBS_SS) $(LIBS_FF)
 	    OUT=$$@.tmp.odb SPEF_OUT_SS=$(ECO_SLICE)/round_$(1)_slow.spef.tmp \
 	    SPEF_OUT_FF=$(ECO_SLICE)/round_$(1)_fast.spef.tmp CORNERS="$(SLICE_CORNERS)" \
 	    ECO_SDC=$(ECO_SLICE_SDC) REPORTS=$(ECO_SLICE_REPORTS) ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) $(ECO_OPENROAD) eco/$(SLICE_CONFIG)/round_$(1).tcl)
+	    ECO_HOLD_MARGIN=$(ECO_SLICE_HOLD_MARGIN) $(ECO_OPENROAD) $(call eco_script,$(SLICE_CONFIG),$(SLICE),$(1)))
 	@for corner in slow fast; do mv $(ECO_SLICE)/round_$(1)_$$$$corner.spef.tmp $(ECO_SLICE)/round_$(1)_$$$$corner.spef; done
 	@mv $$@.tmp.odb $$@
 endef
@@ -193,7 +197,7 @@ $(ECO_TOP)/base.odb: $(ECO_TOP)/base.sum
 
 define eco_top_round
 $$(eval $$(call stamp,$(ECO_TOP)/round_$(1).sum, \
-    $(ECO_TOP)/$(call eco_previous,$(1),$(ECO_TOP_ROUNDS)).odb eco/$(TOP_CONFIG)/round_$(1).tcl eco/round.tcl \
+    $(ECO_TOP)/$(call eco_previous,$(1),$(ECO_TOP_ROUNDS)).odb $(call eco_script,$(TOP_CONFIG),$(TOP),$(1)) eco/round.tcl \
     $(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE_MODELS), \
     $(TOP_CORNERS) $(ECO_TOP_SETUP_MARGIN) $(ECO_TOP_HOLD_MARGIN) $(ECO_CELL_SHARE) $(ECO_SLVT_SHARE) \
     $(TOP_LAYER_ADJUSTMENT)))
@@ -205,7 +209,7 @@ $(ECO_TOP)/round_$(1).odb: $(ECO_TOP)/round_$(1).sum | $(LIBS_SS) $(LIBS_FF)
 	    OUT=$$@.tmp.odb SPEF_OUT_SS=$(ECO_TOP)/round_$(1)_slow.spef.tmp \
 	    SPEF_OUT_FF=$(ECO_TOP)/round_$(1)_fast.spef.tmp CORNERS="$(TOP_CORNERS)" \
 	    TOP_SDC=$(ECO_TOP_SDC) $(ECO_TOP_ENV) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) $(ECO_OPENROAD) eco/$(TOP_CONFIG)/round_$(1).tcl)
+	    ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) $(ECO_OPENROAD) $(call eco_script,$(TOP_CONFIG),$(TOP),$(1)))
 	@for corner in slow fast; do mv $(ECO_TOP)/round_$(1)_$$$$corner.spef.tmp $(ECO_TOP)/round_$(1)_$$$$corner.spef; done
 	@mv $$@.tmp.odb $$@
 endef
