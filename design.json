@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/users8/*.hex"
     ],
     "plusargs": [
       "+test=workload",

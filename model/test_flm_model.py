@@ -220,15 +220,34 @@ class CoreTiming(unittest.TestCase):
 
 
 class Workload(unittest.TestCase):
-    def test_four_words_run_dry_at_the_limit(self):
-        # four words leave 7 samples of lead, less than one segment burst
+
+    def run_dry(self, users):
         saved = gen_cases.WORKLOAD_PREFILL
         gen_cases.WORKLOAD_PREFILL = 4
         try:
             with self.assertRaisesRegex(ValueError, "infeasible"):
-                gen_cases.workload(gen_cases.random.Random(1), 8)
+                gen_cases.workload(gen_cases.random.Random(1), users)
         finally:
             gen_cases.WORKLOAD_PREFILL = saved
+
+    def test_four_words_run_dry_at_the_limit(self):
+        # four words leave 7 samples of lead, less than one segment burst
+        self.run_dry(8)
+
+    def test_four_words_run_dry_at_twelve_users(self):
+        # the burst is 24 beats at 12 users, and each user still loses about
+        # eight samples to it at 0.164 samples per clock
+        self.run_dry(12)
+
+    def test_twelve_users_at_the_limit(self):
+        chips, segments, strobes, holds, dac, prefill, target = gen_cases.workload(gen_cases.random.Random(1), 12)
+        self.assertEqual(len(segments[0]), 12)
+        for row in segments:
+            rates = [m.unpack_segment(word)["rate"] / (1 << 40) for word in row]
+            self.assertTrue(all(0.1625 < rate < 0.1636 for rate in rates))
+            self.assertLess(sum(rates), 1.9617)
+        lowest = gen_cases.lowest_lead(12, len(chips[0]), segments, strobes, len(dac), prefill, target, 2.0)
+        self.assertGreaterEqual(lowest, gen_cases.WORKLOAD_LEAD)
 
     def test_lead_below_the_limit(self):
         strobes = [100, 600]

@@ -1122,6 +1122,7 @@ module jishui_flm_tb;
   longint       lat_ex [$];
   longint       lat_em [$];
   int           latency_checked;
+  int           latency_highest;
   int           strobes_counted;
 
   function automatic bit in_cancel(input realtime t);
@@ -1804,6 +1805,7 @@ module jishui_flm_tb;
         end else begin
           latency = epoch_latency + int'(lat_em[0] - lat_ex[0]);
           latency_checked++;
+          if (latency > latency_highest) latency_highest = latency;
           if (latency > EPOCH_BUDGET) fail($sformatf("epoch strobe at edge %0d: latency %0d above the budget of %0d", k, latency, EPOCH_BUDGET));
           else if (latency != epoch_latency) fail($sformatf("epoch strobe at edge %0d: latency %0d, specified %0d", k, latency, epoch_latency));
           else if (verbose) note($sformatf("epoch strobe at edge %0d: latency %0d", k, latency));
@@ -2062,14 +2064,18 @@ module jishui_flm_tb;
     end
   endfunction
 
+  // Cases of each size sit in their own folder, chosen by the user count
+  // that bring-up read from USER_ENABLE
   task automatic load_case(input string name);
+    string path;
+    path = $sformatf("tests/cases/users%0d/%s", users, name);
     for (int i = 0; i < 64; i++) vec_meta[i] = 'x;
-    $readmemh({"tests/cases/", name, "_meta.hex"}, vec_meta);
-    $readmemh({"tests/cases/", name, "_chips.hex"}, vec_chips);
-    $readmemh({"tests/cases/", name, "_segments.hex"}, vec_segs);
-    $readmemh({"tests/cases/", name, "_dac.hex"}, vec_dac);
+    $readmemh({path, "_meta.hex"}, vec_meta);
+    $readmemh({path, "_chips.hex"}, vec_chips);
+    $readmemh({path, "_segments.hex"}, vec_segs);
+    $readmemh({path, "_dac.hex"}, vec_dac);
     if (vec_meta[0] !== 32'h464C_4D43) begin
-      fail($sformatf("case %s: tests/cases files missing or unreadable", name));
+      fail($sformatf("case %s: %s_*.hex missing or unreadable", name, path));
       vec_chips_per_user = 0;
       vec_strobes = 0;
       vec_samples = 0;
@@ -3588,6 +3594,7 @@ module jishui_flm_tb;
     epoch_record(0.0, 0);
     strobes_counted = 0;
     latency_checked = 0;
+    latency_highest = 0;
     pend_valid = 0;
     ax_cur_valid = 0;
     ax_cur_from_queue = 0;
@@ -3676,6 +3683,10 @@ module jishui_flm_tb;
              test_name, dac_checked, dac_open, vec_checked);
     $display("%s: %0d ring beats, %0d status bits checked set, %0d clear, %0d left open, %0d strobes, %0d epoch latencies measured",
              test_name, ring_beats_checked, status_checked[1], status_checked[0], status_checked[2], strobes_counted, latency_checked);
+    if (latency_checked > 0) begin
+      $display("%s: epoch latency at most %0d cycles, specified %0d, budget %0d",
+               test_name, latency_highest, epoch_latency, EPOCH_BUDGET);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -14,6 +14,14 @@ out=${BENCH_OUT:-build/bench}
 period=${PERIOD_NS:-0.868}
 mkdir -p "$out/logs"
 
+# Size: USERS_PER_SLICE=3 builds the twelve-user derivative
+defines=()
+case ${USERS_PER_SLICE:-2} in
+    2) ;;
+    3) defines=(+define+FLM_USERS_PER_SLICE=3) ;;
+    *) echo "USERS_PER_SLICE is 2 or 3, not $USERS_PER_SLICE"; exit 1 ;;
+esac
+
 # Sources: the RTL list of design.json, the SRAM model and the clock gate cell
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
 mapfile -t tests < <(python3 -c 'import json; print("\n".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -24,7 +32,7 @@ fi
 # Build
 verilator --binary --timing -j 4 -O2 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
-    --top-module jishui_flm_tb \
+    --top-module jishui_flm_tb "${defines[@]}" \
     -Mdir "$out/obj" -o jishui_flm_tb \
     "${rtl[@]}" \
     macros/fakeregfile_128x64.v \

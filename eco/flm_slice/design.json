@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases/users8/*.hex"
     ],
     "plusargs": [
       "+test=workload",

@@ -74,7 +74,7 @@ Other targets:
 | `make scan-sim`, `make scan-sim-1200`, `make four-state` | scan shift through every chain, and the four-state simulation after reset |
 | `make flat-timing`, `make flat-timing-1200` | flat timing of the top with its four slice copies in sta, both modes, SS and FF, at 868 and 833 ps (`tests/flat_timing.py`) |
 
-`tests/run_bench.sh` builds and runs the bench alone; `PERIOD_NS=0.833` runs it at the 1.2 GHz period.
+`tests/run_bench.sh` builds and runs the bench alone; `PERIOD_NS=0.833` runs it at the 1.2 GHz period, and `USERS_PER_SLICE=3` builds it at twelve users. The reference-model cases of each size are written by `model/gen_cases.py --users N` into `tests/cases/usersN/`, where the bench reads those of the user count that `USER_ENABLE` shows.
 
 ## Tools
 
