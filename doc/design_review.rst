@@ -6,9 +6,11 @@ The table below lists every fault that the two reviews of the plan could show,
 rows R from the first review and rows S from the second, each with its
 severity, its fix and the test or run that covers it. Rows D are faults of
 the specification found later, while the bench was written. Rows T come from
-a third review, of the plan at two users per slice, and rows M record the
-mutants that survived the two-user draws with the reason no test catches
-them.
+a third review, of the plan at two users per slice. Rows M record the
+mutants that survived the draws, M1 to M5 at two users per slice and M6 to M9
+at three, with the reason no test catches them. Rows V come from a review of
+the twelve-user derivative's plan before its layout, and rows W from a second
+review of that plan by a reviewer who had no part in it.
 
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | Id   | Failing case                                   | Severity  | Fix or reason for none                     | Covered by                       |
@@ -174,4 +176,127 @@ them.
 | M5   | new_chip taken from the previous offset alone  | none      | None: not observable.                      | +test=epoch_latency              |
 |      | reads the head chip again after a sample at n  |           |                                            |                                  |
 |      | mod 4 = 1, where the window lies in one word.  |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| M6   | At three users per slice a lane clock gate     | minor     | None in the design, as M1. No port shows a | +test=lane_gate; not observed    |
+|      | again stays open: the gate's test enable       | (power)   | lane clock that runs while its user is     |                                  |
+|      | inverted and the lane enable term (lane_en_pin |           | disabled.                                  |                                  |
+|      | or lane_drain) stuck at 1 in the slice draw,   |           |                                            |                                  |
+|      | and scan_en stuck at 1 into the test enable in |           |                                            |                                  |
+|      | the top draw.                                  |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| M7   | At three users per slice a chip buffer's write | none      | None: not observable, as M2.               | +test=underrun, +test=workload   |
+|      | enable stuck at 1 at the SRAM pin (slice       |           |                                            |                                  |
+|      | draw). The extra writes land in the slot of    |           |                                            |                                  |
+|      | the user's next chip, which holds chip W-128   |           |                                            |                                  |
+|      | and lies outside every valid window.           |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| M8   | At three users per slice first_sample_s1 reset | none      | None: not observable, as M4.               | +test=reset_core,                |
+|      | to 1, or not reset at all (top draw). The      |           |                                            | +test=lane_gate, +test=enable    |
+|      | register follows first_sample, which the core  |           |                                            |                                  |
+|      | reset holds at 0, so it is 0 from the second   |           |                                            |                                  |
+|      | reset edge. A reset value of 1 gives one tail  |           |                                            |                                  |
+|      | read, whose word the next swap replaces before |           |                                            |                                  |
+|      | a window uses it.                              |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| M9   | At three users per slice a window's read       | none      | None: not observable, as M3.               | +test=epoch_latency              |
+|      | enable stuck at 1 (top draw). The window takes |           |                                            |                                  |
+|      | read data only in the cycle after a read that  |           |                                            |                                  |
+|      | it asked for.                                  |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| V1   | The plan called the locked cells values        | moderate  | The locked cells settings are 56,000 and   | signoff run (size) on both       |
+|      | ceilings. Read as the size check's bar, 2 x    | (wording) | 32,000, so the check's bar at 1.5 times is | derivative levels, runs          |
+|      | 28,000 = 56,000 would need a setting of        |           | 84,000 and 48,000. The plan says so.       | flm12_slice_signoff_1 and        |
+|      | 37,333, and a setting of 28,000 allows only    |           |                                            | flm12_top_signoff_1              |
+|      | 42,000 synthesized cells against the slice's   |           |                                            |                                  |
+|      | 52,698.                                        |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| V2   | The plan gave the older three-user outline,    | moderate  | The outline is sized from the derivative's | make measure on the derivative   |
+|      | 95.5 x 143.1 um. At the eight-user slice's     |           | own synthesis, 96.336 x 144.720 um         | (routed utilization, run         |
+|      | 0.131 um2 of routed cells per synthesized      |           | (13,941.7 um2), expected to route at       | flm12_slice_route_1), CI         |
+|      | cell, 52,698 cells, three SRAMs and taps read  |           | 55.9%.                                     | floorplan check on the           |
+|      | 57.2% on it, outside 55 to 57%, and about 58%  |           |                                            | derivative's placed slice        |
+|      | after a 1.2 GHz round.                         |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| V3   | The derivative's RTL was already frozen, but   | minor     | The derivative's locked limits carry       | signoff run (goals:              |
+|      | the plan added its outline goal only after the |           | die_area_um2 goals from the start, 14,200  | die_area_um2) on every           |
+|      | first routed run, so those runs had no outline |           | um2 for the slice and 63,700 um2 for the   | derivative configuration         |
+|      | bar.                                           |           | top, to be tightened to the built          |                                  |
+|      |                                                |           | outlines.                                  |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W1   | The per-user limits of 0.164 (1.2 GHz) and     | moderate  | The plan gives the per-user limit as (4    | plan 17.9 (text), +test=underrun |
+|      | 0.171 (1.152 GHz) kept the eight-user segment  |           | f_axis / f_core - 8U / T_strobe) / U,      | and +test=workload at twelve     |
+|      | load, sigma = 0.004. Twelve users with one     |           | which is 0.163 and 0.170 for strobes every | users                            |
+|      | segment each per strobe every 2,000 clocks     |           | 2,000 clocks. The 0.164 and 0.171 need     |                                  |
+|      | give sigma = 0.006, so the limit is (2.000 -   |           | strobes at least 3,000 clocks apart. The   |                                  |
+|      | 0.048) / 12 = 0.163. At 0.164 each the ingress |           | rate rows of the interface and the gap     |                                  |
+|      | must carry 2.016 samples per clock against     |           | cost of plan 4.2 (G/3 at twelve users) are |                                  |
+|      | 2.000, and a buffer 48 samples ahead underruns |           | corrected.                                 |                                  |
+|      | after about 34,000 clocks. The 10,026-clock    |           |                                            |                                  |
+|      | workload never shows it.                       |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W2   | make measure-1200 holds the 1.2 GHz slice to   | minor     | The plan states the band that make         | make measure-1200 on the         |
+|      | 55 to 57%, and the derivative's base is        |           | measure-1200 holds and the headroom over   | derivative, ECO round record     |
+|      | expected at 55.9 to 56.0%, about one point     |           | the base, about one point against 1.5 in   | (runs/eco12_slice_1.rst)         |
+|      | (139 um2) below the top of the band. One round |           | the eight-user design. The record of each  |                                  |
+|      | inside the 3% rule that adds 1,680 BUFx4       |           | round reports the area that it adds and    |                                  |
+|      | (0.102 um2 each) adds 171 um2, or 1.23 points, |           | the area that its upsizing adds.           |                                  |
+|      | and the slice reads 57.1%. Upsized cells are   |           |                                            |                                  |
+|      | not counted in the 3% rule, yet they add area  |           |                                            |                                  |
+|      | too.                                           |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W3   | No CI run checked the derivative's floorplan.  | minor     | ci-derivative places the derivative slice  | CI floorplan check of the        |
+|      | make ci placed only the eight-user slice, and  |           | globally and runs the floorplan and scan   | derivative slice after global    |
+|      | ci-derivative stopped at synthesis. A lane 2   |           | check on it. The plan gives the band, 51   | placement (make ci-derivative)   |
+|      | SRAM off the 2.16 um grid, or                  |           | to 55%, around the 53.0% that the slice    |                                  |
+|      | SLICE_SCAN_RETURN dropped from the settings    |           | read after global placement (run           |                                  |
+|      | (scan_out[0] again driving 140 um through five |           | flm12_slice_route_1).                      |                                  |
+|      | buffers), would pass every landing. The        |           |                                            |                                  |
+|      | derivative also had no placed utilization      |           |                                            |                                  |
+|      | band.                                          |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W4   | ID reads 32'h464C_4D01 at both sizes and no    | minor     | None in the RTL, which is frozen. ID stays | none (documented probe)          |
+|      | field shows U, yet software must choose the    |           | as released, so that the eight-user        |                                  |
+|      | per-user rate and 8 or 12 status bits. The     |           | netlist is unchanged. The interface        |                                  |
+|      | only probe, writing 32'hFFFF_FFFF to           |           | documents the probe and allows it only     |                                  |
+|      | USER_ENABLE and reading [11:0] back, enables   |           | with every user disabled and no strobe     |                                  |
+|      | every lane for at least one ring cycle (12     |           | due.                                       |                                  |
+|      | core clocks). A strobe in that time starts     |           |                                            |                                  |
+|      | every user with a staged segment and sets      |           |                                            |                                  |
+|      | MISSED_EPOCH for the others.                   |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W5   | The top's own drop estimate took 52 mW for     | minor     | The plan states that the estimate takes    | signoff run (ir) on both         |
+|      | each slice, the older three-user slice's 52.5  |           | the derivative slice's power from that     | derivative tops,                 |
+|      | mW rounded down. The 1.2 GHz slice draws 1.042 |           | slice's own sign-off run                   | flm12_top_signoff_1              |
+|      | x 52.5 = 54.7 mW, so a top grid built to       |           | (TOP_SLICE_POWER_MW).                      |                                  |
+|      | exactly 1.80% on the estimate reads 1.82% at   |           |                                            |                                  |
+|      | the base power and 1.89% at 1.2 GHz. That      |           |                                            |                                  |
+|      | misses the 1.8% build rule, though it stays    |           |                                            |                                  |
+|      | under the 2% share.                            |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W6   | The interface gave the chip write bus as       | wording   | Text corrected. The 1,000 ps budget holds  | text                             |
+|      | running to the far edge of the east slices,    |           | either way.                                |                                  |
+|      | about 160 um, and 33.7 um longer in the        |           |                                            |                                  |
+|      | twelve-user die. The bus ends at the east      |           |                                            |                                  |
+|      | slices' chip_wr pins on their spine edge (x =  |           |                                            |                                  |
+|      | 97.58 and 114.43 um), so its longest path from |           |                                            |                                  |
+|      | the west die edge is about 131 um and 150 um.  |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W7   | The outline formula of plan 17.3 showed 107    | wording   | The formula shows the 105.8 um2 of taps    | text                             |
+|      | um2 of taps, which gives 13,916 um2, not the   |           | that the floorplan script sizes with. 17.6 |                                  |
+|      | 13,914 um2 stated. By the stated rule (56%     |           | gives the script's own formula, which      |                                  |
+|      | over the die height less the channels) the     |           | yields 9.4 um, and 11.1 says that the die  |                                  |
+|      | spine of 17.6 is 9.3 um, not 9.4 um, and the   |           | width is snapped up to whole sites. 5.5    |                                  |
+|      | parts of the SRAM column in 11.1 sum to 18.08  |           | has a twelve-user row (20 bits, -368,268   |                                  |
+|      | um, not 18.09 um. Sections 5.5 and 7.5 gave    |           | to 365,964), and 7.5 gives the twelve-user |                                  |
+|      | the sum and the loader margins at eight users  |           | margins (lead 30, spacing 34, restage      |                                  |
+|      | only.                                          |           | ending 31 clocks before the segment's own  |                                  |
+|      |                                                |           | strobe).                                   |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W8   | The note at the end of interface 8.3 (with     | wording   | The figure is dropped, since no run record | text                             |
+|      | twelve users, some users missed a strobe when  |           | holds it. The comments of the settings and |                                  |
+|      | the last beat came fewer than about 13 core    |           | sign-off files are corrected in those      |                                  |
+|      | clocks before it) named no run. A settings     |           | files.                                     |                                  |
+|      | comment gave the growth of the eight-user      |           |                                            |                                  |
+|      | cells as 1.04, and the derivative's 1.2 GHz    |           |                                            |                                  |
+|      | configurations gave the eight-user ECO counts. |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+

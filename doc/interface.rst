@@ -26,8 +26,11 @@ Parameter           Type   Default Meaning
 The block serves U = 4 x ``USERS_PER_SLICE`` users, 8 at the default. The
 default is ``flm_pkg::USERS_PER_SLICE``, which is also the slice's default.
 The slices are hardened once at that value and instantiated without a
-parameter override, so a size is chosen by changing the package. Elaboration
-fails for a value outside 2 to 4 or one that differs from the package's. User u (0 to U-1) is served by
+parameter override, so a size is chosen through the package. The package
+takes its value from the define ``FLM_USERS_PER_SLICE`` when a build starts.
+It is 2 without the define, and 3 in the twelve-user derivative
+(``make USERS_PER_SLICE=3``). Elaboration fails for a value outside 2 to 4 or
+one that differs from the package's. User u (0 to U-1) is served by
 slice u / ``USERS_PER_SLICE`` (integer division) in lane u mod
 ``USERS_PER_SLICE``. Every width, field and bound below that depends on the
 user count is given in U, with its value at the default where it helps.
@@ -83,6 +86,56 @@ budget. The scan budgets apply in scan_shift, where every clock runs at 10 ns.
 In func the scan ports carry nothing, and they are still timed on the clock of
 their chain with the budgets of the core-clock pins beside them (350 ps in, as
 ``epoch_strobe``, and 400 ps out, as the DAC).
+
+1.3 Figures that depend on the size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is built at two sizes from the same RTL, the eight-user design and
+the twelve-user derivative. The top's ports, the ring beat, the register
+addresses and the numbering of the scan chains are the same at both sizes. Everything seen at
+the ports and registers that changes with the size is listed below, with the
+section that specifies it. Per-user fields are those of ``USER_ENABLE``,
+``UNDERRUN``, ``OVERRUN``, ``MISSED_EPOCH`` and ``SEG_LATE`` and the
+``SEG_OVERFLOW`` field of ``INGRESS``.
+
+============================================================ ========================== ==========================
+Item                                                         Eight users                Twelve users
+============================================================ ========================== ==========================
+``USERS_PER_SLICE`` (N)                                      2                          3
+users (U)                                                    8                          12
+``s_axis_tdest`` values with no lane (Section 2.2)           8 to 15, ``BAD_DEST``      12 to 15, ``BAD_DEST``
+segment queues that can be written                           0 to 7                     0 to 11
+per-user fields (Section 4.3)                                [7:0], with [31:8] read 0  [11:0], with [31:12] read
+                                                             ([15:8] in ``INGRESS``)    0 ([15:12] in ``INGRESS``)
+``BAD_DEST`` and ``FORMAT_ERROR`` in ``INGRESS``             [16] and [17]              [16] and [17]
+``chip_wr_lane`` and ``seg_wr_lane``, $clog2(N) bits         1 bit                      2 bits, lane 3 ignored
+``lane_en``, ``status_underrun`` and ``status_overrun``      2 bits                     3 bits
+``lane_out_i`` and ``lane_out_q`` (Section 5.1)              32 bits, {lane 1, lane 0}  48 bits, {lane 2, lane 1,
+                                                                                        lane 0}
+slice signal pins, clocks, resets and scan included          263                        300
+adder tree levels L                                          3                          4
+epoch latency, strobe sampled at edge k (Section 3)          25 cycles, first aligned   26 cycles, first aligned
+                                                             sample at k+24             sample at k+25
+other bounds that pass through the tree (Section 8)          as given                   one edge later
+loader round (Section 8.3)                                   8 core clocks              12 core clocks
+last segment beat to staging register (Section 8.3)          29 core clocks             37 core clocks
+every user restaged after a strobe at edge k (Section 8.3)   staging register by k+25   staging register by k+33
+stale head discarded after a strobe at edge k (Section 8.3)  by k+14                    by k+18
+per-user rate, 1.2 GHz, strobes every 2,000 core clocks      0.246 samples per core     0.163 samples per core
+                                                             clock                      clock (0.164 with strobes
+                                                                                        3,000 or more apart)
+per-user rate, 1.152 GHz, strobes every 2,000 core clocks    0.256, so the per-user     0.170 samples per core
+                                                             limit of 0.25 binds        clock (0.171 with strobes
+                                                                                        3,000 or more apart)
+============================================================ ========================== ==========================
+
+The row for the last segment beat holds with at most one stale segment ahead
+of it in the queue. The rates divide the aggregate limit of plan Section 4.2
+equally among the users, each of which receives one segment per strobe, so
+the segment load grows with the number of users (plan Section 17.9). The
+workload case of each size is generated at the 1.2 GHz limit. ``ID`` reads
+the same at both sizes, so software finds the size by the probe of
+Section 4.3.
 
 ------------
 2. Ingress
@@ -221,6 +274,16 @@ upward read 0 and ignore writes, as [31:8] of ``USER_ENABLE`` and [15:8] of
 ``INGRESS`` do at the default. ``BAD_DEST`` and ``FORMAT_ERROR`` stay at [16]
 and [17] for every value of ``USERS_PER_SLICE``.
 
+``ID`` is the same at both sizes, because the eight-user netlist stays as
+released. Software finds U from ``USER_ENABLE`` instead. It writes
+32'hFFFF_FFFF, counts the ones from bit 0 upward in the write response, which
+carries the register's new value, and then writes 0. Every lane is enabled
+between the two writes, for at least one ring cycle (about 12 core clocks). A
+strobe in that time would start every user that has a segment staged and set
+``MISSED_EPOCH`` for every other one. The probe must therefore be made with
+every user disabled and with no strobe sampled from the first write until one
+ring cycle after the second write has been executed.
+
 4.4 Status bits
 ~~~~~~~~~~~~~~~
 
@@ -284,11 +347,13 @@ in the 1.2 GHz revision) and 1,000 ps of ``clk_axis``. The top's share covers
 its register's clock to output, the buffered wire in the spine and the skew
 between the top's and the slice's trees. After 25 ps of uncertainty the slice
 keeps 322 ps (308 ps at 1.2 GHz) for its pin and the register next to it. The
-chip write bus runs from the west channel to the far edge of the east slices,
-about 160 um, within its 1,000 ps. The 4 ns scan budgets apply in
-scan_shift. In func each slice chain port has the budget of its own clock's
-data pins (``scan_in[0]`` and ``scan_out[0]`` on ``clk_core``,
-``scan_in[1]`` and ``scan_out[1]`` on ``clk_axis``).
+chip write bus runs from the ingress in the west channel to the
+``chip_wr_*`` pins of the east slices, which lie on their spine edge. Its
+longest path from the west die edge is about 131 um in the eight-user die and
+about 150 um in the twelve-user die, within its 1,000 ps. The 4 ns scan
+budgets apply in scan_shift. In func each slice chain port has the budget of
+its own clock's data pins (``scan_in[0]`` and ``scan_out[0]`` on
+``clk_core``, ``scan_in[1]`` and ``scan_out[1]`` on ``clk_axis``).
 
 5.2 Timing at the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -485,10 +550,8 @@ stale segment's last beat accepted at edge t       head segment discarded, ``SEG
                                                    event, a segment staged for its user     consumes the staged segment
 ================================================== ======================================== ============================================
 
-In simulation with twelve users, some users missed a strobe when the last
-beat of their segment came fewer than about 13 core clocks before it. Such a
-lead is outside the specification, and the outcome is then the one given in
-Section 7.
+A segment whose last beat comes later than the minimum lead is outside the
+specification, and its outcome is the one given in Section 7.
 
 8.4 Resets
 ~~~~~~~~~~

@@ -10,7 +10,8 @@ Jishui-FLM Specification
 ~~~~~~~~~~~~
 
 Jishui-FLM is the spread-spectrum forward-link modulator of the data-relay
-ground terminal, built with eight users. The baseband sends every user's chips already
+ground terminal, built with eight users and, as a derivative, with twelve
+(Section 17). The baseband sends every user's chips already
 pulse-shaped, at four samples per chip with 8-bit I and Q, interleaved with
 trajectory segments on one 64-bit AXI4-Stream. The block resamples each user's
 samples at that user's own code phase with a cubic Lagrange Farrow
@@ -44,13 +45,16 @@ u mod ``USERS_PER_SLICE``. The top (``jishui_flm``) holds the ingress, the
 segment store and loader, the epoch distribution, the adder tree and the ring
 node.
 
-The value is set once, as ``USERS_PER_SLICE`` in the package ``flm_pkg``, and
-is 2 (U = 8). The parameters of the top and of the slice both default to it.
+The value is set once, as ``USERS_PER_SLICE`` in the package ``flm_pkg``,
+which takes it from the define ``FLM_USERS_PER_SLICE`` when a build starts.
+Without the define it is 2 (U = 8), the released design. The twelve-user
+derivative is built with 3 (Section 17). The parameters of the top and of the
+slice both default to the package value.
 The slices are instantiated without a parameter override, because a hardened
 block is built once at its default and sign-off does not allow its parameters
 to be overridden. Elaboration of the top stops if its own parameter differs
 from the package value or lies outside 2 to 4. The RTL elaborates and
-synthesizes at 2, 3 and 4 when the package value is changed (Section 1.3).
+synthesizes at 2, 3 and 4 (Section 1.3).
 
 The units are listed below in data-flow order. Each is one module in its own
 file.
@@ -100,7 +104,8 @@ slices, which are black boxes there, and its two SRAMs as one cell each.
 =================== ===== =========== ========= ==============================
 
 Two users per slice come nearest to the planned size, so the block is built
-with two. The three-user layout came to about 232,000 cells as placed and
+with two. The twelve-user derivative of Section 17 is built with three from
+the same RTL. The three-user layout came to about 232,000 cells as placed and
 routed (runs slice_route_3 and top_route_4). At two users the routed slice
 holds 37,560 cells, not counting its 1,408 tap cells, and the routed top
 7,725 (runs slice_route_5 and top_route_5), which makes
@@ -399,8 +404,9 @@ run at up to 0.246 each, just under the per-user limit of 0.25 samples per
 clock. At 1.152 GHz the same load leaves 0.256 for each user, so there the
 per-user limit binds first. The aggregate limit holds only for a stream that
 presents a beat in every ``clk_axis`` cycle. At the limit a gap in the
-stream is never made up, so every gap of G ``clk_axis`` cycles costs each
-user about G/2 samples of its buffer for good. Below the limit a gap is made
+stream is never made up, so every gap of G ``clk_axis`` cycles costs the
+users the 4G samples that it would have carried, about G/2 from the buffer of
+each of eight users and G/3 from each of twelve, for good. Below the limit a gap is made
 up at the spare rate, and the buffer's 480 samples (1,920 clocks at 0.25
 samples per clock) bound the gaps that can stand before it is refilled. The
 sustained workload sends four segments per user in its 10,025 clocks
@@ -473,8 +479,9 @@ disabled or not yet aligned user contributes 0.
 
 Every intermediate is held in the width below. The minimum and maximum are
 exact over all sample values and fractions, with G = 4095 for the gain
-product and eight users in the sum, and the last column is the width that
-this range needs. No intermediate can wrap.
+product, and the last column is the width that this range needs. The sum is
+given for eight users and for the twelve of the derivative (Section 17). No
+intermediate can wrap.
 
 =========== ========== ================ ================ ======
 Value       Width      Minimum          Maximum          Needs
@@ -491,7 +498,8 @@ h1*m        35 signed  -1,604,126,160   1,604,126,160    32
 h0          22 signed  -245,568         244,032          19
 h0*G        35 signed  -1,005,600,960   999,311,040      31
 u           16 signed  -30,689          30,497           16
-sum         19 signed  -245,512         243,976          19
+sum, U = 8  19 signed  -245,512         243,976          19
+sum, U = 12 20 signed  -368,268         365,964          20
 =========== ========== ================ ================ ======
 
 The product widths are the full widths of the operands (12 plus 13 bits, 21
@@ -692,7 +700,8 @@ The decision at edge k is the last that reaches the staging register before
 the swap of a strobe sampled at k, so the lead keeps a margin of 64 - 26 = 38
 core clocks. At 1.152 GHz the two ``clk_axis`` edges take 3.84 core clocks and
 the total is 28.84. For U users the wait is up to U - 1 and the next visit U,
-so the total is 13 + 2U, 37 at twelve users and 45 at sixteen.
+so the total is 13 + 2U, 37 at twelve users and 45 at sixteen. The lead
+margin is then 64 - (10 + 2U), which is 30 core clocks at twelve users.
 
 After a strobe sampled at edge k, every user may have one stale segment ahead
 of the segment for the next strobe. The loader restages all eight at the
@@ -714,7 +723,9 @@ at k+64 or later, and a decision at that edge still reaches the staging
 register in time, so the spacing keeps a margin of 64 - 22 = 42 core clocks.
 A strobe that falls on a segment's lead path pauses the loader and puts the
 segment into the restage above, which ends at least 39 clocks before the
-segment's own strobe.
+segment's own strobe. At twelve users the restage ends by k+33, the spacing
+margin is 64 - 30 = 34 core clocks and the restage ends at least 31 clocks
+before the segment's own strobe.
 
 7.6 Missed epochs and late segments
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,9 +826,11 @@ sample.
 10. Memories
 -------------
 
-All ten SRAMs are the platform's ``fakeregfile_128x64``, a 128 x 64 register
+Every SRAM is the platform's ``fakeregfile_128x64``, a 128 x 64 register
 file with a write clock and a read clock, 8.36 um by 33.6 um with every signal
-pin on its left edge on M4. Their use is listed below.
+pin on its left edge on M4. The eight-user design has ten, and their use is
+listed below. The twelve-user derivative has twelve chip buffers, 14 SRAMs in
+all.
 
 ==================================== ===== ===== ============ ============
 Use                                  Count Level Write clock  Read clock
@@ -854,6 +867,9 @@ wire misses hold. A few hold buffers per timed input are budgeted there.
 -------------
 11. Floorplan
 -------------
+
+This section gives the floorplan of the eight-user design. The twelve-user
+derivative follows the same plan with the sizes of Section 17.
 
 11.1 Die
 ~~~~~~~~
@@ -900,10 +916,12 @@ die edge, so the die height is 2 x 118.800 + 7.128 + 2 x 0.216 =
 mouth by 17 in the three-user layout (run top_route_3). By its own area the
 spine would be 9.1 um wide: the top's 6,638 synthesized cells (1,526 um2 with
 the SRAMs) grow to 1,842 um2 with scan and the tree, spread at 56% over the
-die height less the channels. The SRAM column sets it instead: a 1.08 um gap
-to the slice, the 8.36 um SRAM, a 1.08 um halo and a 7.56 um strip for the
-SRAMs' logic and the routes that pass the column make 18.09 um. A 5.4 um strip
-overflowed in global routing at the end of the column (run top_place_2). The
+spine and the channel between the slice rows. The SRAM column sets it
+instead: a 1.08 um gap to the slice, the 8.36 um SRAM, a 1.08 um halo and a
+7.56 um strip for the SRAMs' logic and the routes that pass the column make
+18.08 um, and the die width is snapped up to a whole number of sites
+(0.054 um), which makes the spine 18.09 um. A 5.4 um strip overflowed in
+global routing at the end of the column (run top_place_2). The
 die is 177.066 um by 245.160 um (43,410 um2), from two slices of 79.488 um and
 the spine across, and two slices of 118.800 um and the channel down (run
 top_route_5).
@@ -964,8 +982,8 @@ M4 supply stripes must run along M4, the horizontal layer, for pin access and
 for the M5 straps that cross them. Every SRAM is MY, so its pin edge faces
 east, toward its lane's datapath and the pins. Rows are cut 3.0 um beside each
 SRAM, for the pin escape on M4 and the macro grid on the pin edge, and 1.08 um
-above and below it for the grid's vias. Three or four users per slice would
-need SRAMs on the short edge as well.
+above and below it for the grid's vias. The three-user slice is tall enough
+to hold its three SRAMs in one column on the same edge (Section 17.4).
 
 11.4 Pins and routing layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1027,7 +1045,8 @@ straps 0.288 um. The first routed slice, built for three users, dropped
 0.94% at the SRAM clock buffers, where the rows beside lanes 0 and 1 begin at
 x = 11.4 um and the nearest M5 pair stood 5 um away. With the pairs offset to
 1.2 um, one pair falls on the first sites east of each SRAM's keep-out, and
-the drop is 0.44% (run slice_signoff_2). The two-user slice keeps that offset.
+the drop is 0.44% (run slice_signoff_2). The two-user slice keeps that offset,
+and so does the three-user slice of the derivative.
 
 ---------------
 13. Clock trees
@@ -1071,8 +1090,8 @@ The top brings each slice's chains out to its own ``scan_`` ports. No chain
 ends on a synchronizer's first stage, so that such a stage never drives a
 port. ``scan_en`` and ``scan_mode`` drive every clock gate's test enable.
 
-The chains and their lengths in the base revision are listed below (runs
-slice_route_5 and top_route_5).
+The chains and their lengths in the base revision of the eight-user design
+are listed below (runs slice_route_5 and top_route_5).
 
 ========================= ======================== ============ ===========
 Chain                     Ports                    Clock        Flip-flops
@@ -1101,11 +1120,11 @@ netlist freeze. Function, floorplan, pins, macros and clock tree stay frozen.
 Each round adds or moves at most 3% of the placed cells of a level's frozen
 database. Placed cells are the standard cells with the scan flip-flops, the
 clock tree and the port and hold buffers, without taps, fill, SRAMs or slice
-copies, so the limits are 1,126 of the slice's 37,560 cells and 231 of the
-top's 7,725. Resized and Vt-swapped cells keep their place and are reported
-apart. Each round is proved equivalent to the frozen netlist. The base RTL and
-scripts stay as they are, and each round is a script on the base database
-with its own sign-off configuration.
+copies, so the eight-user design's limits are 1,126 of the slice's 37,560
+cells and 231 of the top's 7,725. Resized and Vt-swapped cells keep their
+place and are reported apart. Each round is proved equivalent to the frozen
+netlist. The base RTL and scripts stay as they are, and each round is a
+script on the base database with its own sign-off configuration.
 
 At 833 ps the slice's pin budgets give the top 60% of the period, 499.8 ps of
 ``clk_core``, and 999.6 ps of ``clk_axis`` as in the base (Jishui-FLM
@@ -1115,8 +1134,285 @@ The rounds that were made are recorded in ``runs/eco_slice_1.rst`` and
 ``runs/eco_top_1.rst``. The slice took 23 Vt swaps and the top none, against
 the estimate of about 1,200 and 250 instances made before layout.
 
+----------------------------
+17. Twelve-user derivative
+----------------------------
+
+After release 1.0 the design is built a second time with three users per
+slice, the size that was first planned. The derivative serves twelve users and
+has twelve chip-buffer SRAMs and the two segment-store SRAMs, 14 in all. Its
+function, clocks, modes, ports, port budgets, uncertainty, OCV, routing
+layers, IR shares, SLVT share and ECO rule are those of the eight-user design,
+and it also ships in both revisions, 1.152 GHz and 1.2 GHz. The figures that
+change are derived below.
+
+17.1 Build
+~~~~~~~~~~
+
+The size is chosen when a build starts. ``rtl/flm_pkg.sv`` takes
+``USERS_PER_SLICE`` from the define ``FLM_USERS_PER_SLICE`` and sets 2 when
+the define is absent. ``make USERS_PER_SLICE=3`` passes the define to
+synthesis and the simulations, and the derivative's sign-off design files
+carry it as well. The derivative is built into folders and sign-off
+configurations of its own, so both sizes can be built side by side from one
+checkout. The modules keep their names (``flm_slice`` and ``jishui_flm``). The
+names of each size are listed below.
+
+===================== ========================================= =============================================
+Item                  Eight-user design                         Twelve-user derivative
+===================== ========================================= =============================================
+make setting          ``USERS_PER_SLICE=2``, the default        ``USERS_PER_SLICE=3``
+RTL define            none                                      ``FLM_USERS_PER_SLICE=3``
+base build folders    ``build/flm_slice``,                      ``build/flm12_slice``,
+                      ``build/jishui_flm``                      ``build/jishui_flm12``
+1.2 GHz build folders ``build/flm_slice_1200``,                 ``build/flm12_slice_1200``,
+                      ``build/jishui_flm_1200``                 ``build/jishui_flm12_1200``
+base sign-off         ``signoff/flm_slice.toml``,               ``signoff/flm12_slice.toml``,
+                      ``signoff/jishui_flm.toml``               ``signoff/jishui_flm12.toml``
+1.2 GHz sign-off      ``signoff/flm_slice_1200.toml``,          ``signoff/flm12_slice_1200.toml``,
+                      ``signoff/jishui_flm_1200.toml``          ``signoff/jishui_flm12_1200.toml``
+locked limits         ``signoff/flm_slice.limits.toml``,        ``signoff/flm12_slice.limits.toml``,
+                      ``signoff/jishui_flm.limits.toml``        ``signoff/jishui_flm12.limits.toml``
+===================== ========================================= =============================================
+
+The 1.2 GHz configurations of each size use the same locked limits as its
+base configurations.
+
+The eight-user design is unchanged by the derivative. After the change that
+made the size a build setting (commit 9e38704), the synthesized netlists of
+both its levels are byte-identical to those built from release 1.0.
+
+17.2 Size
+~~~~~~~~~
+
+The derivative's synthesized size is listed below, counted as in Section 1.3.
+Areas are those of the synthesis report, which counts each SRAM at its
+Liberty area of 275.2 um2. The floorplan uses the SRAM's outline of
+280.9 um2 instead.
+
+=============================== ======== =============== =========== =====
+Level                           Cells    Area with SRAMs Cell area   SRAMs
+=============================== ======== =============== =========== =====
+slice                           52,698   7,031.6 um2     6,206.1 um2 3
+top                             8,899    1,850.3 um2     1,300.0 um2 2
+whole design, 4 slices and top  219,691                              14
+=============================== ======== =============== =========== =====
+
+The twelve SRAMs of the slices are the chip buffers and the two of the top are
+the segment store. Placed and routed figures of the derivative are kept in
+the run records (``runs/index.rst``).
+
+The locked ``cells`` settings are 56,000 for the slice and 32,000 for the
+top, twice the specification's estimates of 28,000 and 16,000. Sign-off's
+size check allows 1.5 times the setting, which is 84,000 and 48,000
+synthesized cells. The top's locked limits also require the bench to report
+twelve users.
+
+17.3 Slice outline
+~~~~~~~~~~~~~~~~~~
+
+The slice is again a rectangle at 3:2 that routes at 56% within one point. It
+is sized by the formula of Section 11.2 from its own synthesis. The floorplan
+script measures A_syn = 6,206.1 um2 and A_scan = 374.1 um2 (5,132 flip-flops
+swapped for ``SDFHx1``), and A_sram = 3 x 8.36 x 33.6 = 842.7 um2.
+
+The growth is g = 4%. The eight-user slice was sized with g = 5% and routed
+at 55.5%. Put back into the formula with the same tap estimate (79 um2), that
+result gives
+
+.. code-block:: text
+
+   1 + g = (0.555 x 9,443 - 79 - 562) / (4,170 + 254) = 1.04
+
+Its cells did grow 1.05 times, but its taps came to 41 um2 rather than
+79 um2. The formula overestimates the derivative's taps in the same way, so
+g = 4% keeps it on target. The outline is
+
+.. code-block:: text
+
+   A_outline = ((6,206.1 + 374.1) x 1.04 + 105.8 + 842.7) / 0.56 = 13,914 um2
+   width     = 96.31 um, snapped to 96.336 um
+   height    = 144.47 um, snapped to 144.720 um
+
+where 105.8 um2 is the floorplan script's estimate of the taps (Section 11.2),
+made on the outline that it first sizes without them. The tapcell command
+places 1,878 taps (55 um2). The outline is 96.336 um by 144.720 um
+(13,941.7 um2), and the floorplan script expects it to route at 55.9%. With
+the eight-user slice's cell growth of 1.05 and the taps as placed, the same
+outline reads 56.0%. The 1.2 GHz revision keeps the outline and is held to
+the same band of 55 to 57% (Section 17.10).
+
+CI places the derivative slice as well. ``make ci-derivative`` runs global
+placement at ``USERS_PER_SLICE=3`` and the floorplan and scan check on that
+database, which covers the SRAM places and orientations, the pins, the chains
+and the routing layers, and holds the utilization to 51 to 55%. The band lies
+around the 53.0% that the derivative slice read after global placement (run
+flm12_slice_route_1).
+
+The derivative's RTL is the frozen RTL, so its locked limits carry an outline
+goal from the start. The slice's goal is at most 14,200 um2, the area at which
+the estimated content (7,792 um2) reads 55%, one point under the target. The
+top's goal is 63,700 um2 (Section 17.6). Both goals are tightened to the built
+outlines once the first routed slice and top have fixed them.
+
+17.4 SRAMs in the slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes occupy three equal horizontal bands of 48.24 um, lane 0 at the
+south and lane 2 at the north. The three SRAMs stand in one column against
+the west edge, the outer long edge away from the spine. Each is MY, so that
+its M4 pin edge faces east toward its lane's datapath and the pins, and each
+is centred in its band with its origin on the 2.16 um grid of Section 11.3.
+Their places are listed below.
+
+===== ================ ============= ==========
+Lane  Band             Origin (x, y) Top
+===== ================ ============= ==========
+0     0 to 48.24 um    0, 6.48 um    40.08 um
+1     48.24 to 96.48   0, 56.16      89.76
+2     96.48 to 144.72  0, 103.68     137.28
+===== ================ ============= ==========
+
+Rows are cut 1.08 um north and south of each SRAM and 3.0 um on its pin side,
+as in the eight-user slice. With its halos each SRAM takes 35.76 um of the
+edge, so the column takes 3 x 35.76 = 107.3 um of the 144.72 um edge. The
+keep-outs leave 5.4 to 13.9 um of rows between the SRAMs and at the slice
+ends, and no SRAM is needed on the short edge.
+
+17.5 Slice pins
+~~~~~~~~~~~~~~~
+
+The slice has 300 signal pins. The third lane adds 37 to the eight-user
+slice's 263: one bit each of ``chip_wr_lane`` and ``seg_wr_lane``, one
+``lane_en``, 16 bits each of ``lane_out_i`` and ``lane_out_q`` and one bit
+each of ``status_underrun`` and ``status_overrun``. Every signal pin, the
+clocks, resets and scan pins included, lies on the east edge in R0, the spine
+edge, on M4 and in the order of Section 11.4. The pins are spread over the
+144.720 um edge less 1.0 um at each end, 142.72 um, at a pitch of
+142.72 / 299 = 0.477 um, and each is snapped to a 48 nm M4 track. The user
+buses (96 pins) lie about 33 to 78 um from the south end, which faces the die
+centre. The port registers are placed beside their pins, as in the eight-user
+slice.
+
+17.6 Top die
+~~~~~~~~~~~~
+
+The top keeps the spine, channel and pin plan of Section 11. Its ports are
+those of the eight-user design, so the mouths carry the same 74 pins and the
+channel between the slice rows stays 24 rows, 7.128 um after alignment,
+against the limit of 10 um. By the formulas of Section 11.1 the die is
+
+.. code-block:: text
+
+   height = 2 x 144.720 + 7.128 = 296.568 um
+   width  = 2 x 96.336 + 18.090 = 210.762 um
+   area   = 62,505 um2
+
+The fin and track alignment of the slices adds a little height at the die
+edges. With the 2 x 0.216 um of the eight-user die the height becomes
+297.000 um and the area 62,596 um2. Both are under the goal of 63,700 um2,
+which is the die that four slices at the slice goal (97.30 um by 145.95 um)
+would make around the same spine and channel, 212.7 um by 299.0 um, rounded
+up.
+
+By its own area the spine would be 9.4 um wide. The top's 8,893 synthesized
+cells (1,862 um2 with the SRAMs' outlines) grow to 2,282 um2 with 2,510 scan
+swaps and the tree (growth 1.16). The floorplan script spreads them at 56%
+over the spine and the channel between the slice rows, taking the channel
+(6.68 um) and the die height (296.12 um) before the slices are aligned to
+the fin and track grids.
+
+.. code-block:: text
+
+   spine = (2,282 / 0.56 - 2 x 96.336 x 6.68) / 296.12 = 9.4 um
+
+The segment-store SRAM column sets the spine instead, at 18.090 um as in
+Section 11.1. The ``s_axis_`` pins stay on the west edge at the west
+channel's mouth, the ``dac_`` pins on the east edge at the east channel's
+mouth, and the ``ring_`` and ``epoch_`` pins on the north edge at the spine.
+
+17.7 Power grid
+~~~~~~~~~~~~~~~
+
+The derivative has 14 SRAMs, three in each slice and two in the top, each
+assumed to draw 3 mW. The static drop is shared as before, 1% in the slice and
+2% at the top. The grid is again built to 0.9% in the slice and 1.8% at the
+top, so that the 1.2 GHz revision, at 1.042 times the power, stays within 1%
+and 2% on the frozen grid. The slice keeps the strap pitch and the 1.2 um M5
+offset of Section 12, because its SRAMs stand against the same edge. The top's
+own drop estimate in the flow takes each slice's power from the flow setting
+``TOP_SLICE_POWER_MW``, which must hold the power that the derivative slice
+draws in its own sign-off run.
+
+17.8 Epoch latency and sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Twelve users need ceil(log2 12) = 4 adder levels. Of the table in Section 9
+only the adder tree changes, from three cycles to four, so the epoch latency
+is 25 + 1 = 26 cycles against the budget of 30. A strobe sampled at edge k
+launches its first aligned sample at edge k+25, and four cycles remain for
+stages that layout may still ask for. The last adder level is 20 bits wide, and the twelve users reach at
+most 12 x 30,689 = 368,268 in magnitude, below 2^19, so no level can wrap.
+
+17.9 Rate limits
+~~~~~~~~~~~~~~~~
+
+The ingress rate of Section 4.2 does not depend on the number of users, but
+the segment load does. When every user receives one segment per strobe and
+the strobes come every T_strobe core clocks, sigma = U / T_strobe, and each
+of U equal users is limited to
+
+.. code-block:: text
+
+   r_u  <=  (4 f_axis / f_core  -  8 U / T_strobe) / U     (samples per core clock)
+
+At twelve users and strobes every 2,000 core clocks, the interval of Section
+4.2, the segment beats take 8 sigma = 0.048 samples per clock. The figures
+below follow. The 0.164 and 0.171 of the last column need strobes at least
+3,000 core clocks apart.
+
+=========== ================== ================= ================= =================
+f_core      4 f_axis / f_core  Each of twelve,   Each of twelve,   Each of twelve,
+                               before segments   strobes every     strobes 3,000
+                                                 2,000 clocks      clocks apart
+                                                                   or more
+=========== ================== ================= ================= =================
+1.152 GHz   2.083              0.174             0.170             0.171
+1.2 GHz     2.000              0.167             0.163             0.164
+=========== ================== ================= ================= =================
+
+The aggregate limit binds at both clocks, well below the per-user limit of
+0.25. The derivative's workload case is generated at the 1.2 GHz limit, as
+the eight-user one is. It sends four segments per user in its 10,026 clocks
+(sigma = 0.0048), so its limit is 1.962 samples per core clock, about 0.1635
+for each user, and it offers 1.959.
+
+17.10 Revisions, ECO budget and Vt mix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz revision of the derivative is made from its routed base by timing
+ECO rounds under the rules of Section 16. Each round adds or moves at most 3%
+of the placed cells of each level. The eight-user slice placed 1.06 times its
+synthesized cells (37,560 from 35,385), so the derivative slice should hold
+about 56,000 placed cells, and a slice round may then change about 1,680. The
+three-user slice of run slice_route_3 held 55,451. By the same ratio at the
+top (7,725 from 6,644), the derivative top should hold about 10,300 and a top
+round may change about 310. The exact counts come with the first routed slice
+and top.
+
+The 1.2 GHz slice keeps the base outline, and ``make measure-1200`` holds it
+to the base band of 55 to 57% (``SLICE_ROUTED_BAND``). The derivative's base
+is expected at 55.9 to 56.0% (Section 17.3), which leaves the rounds about
+one point, or 139 um2 of the outline, where the eight-user base at 55.5% left
+1.5 points. Upsized cells add area without counting in the 3% rule, so the
+record of each round reports the area of the cells that it adds and the area
+that its upsizing adds.
+
+SLVT cells are at most 20% of each level's cells in the base revision and at
+most 28% after the ECO rounds, as in the eight-user design (Section 14).
+
 -------------------
-17. Open figures
+18. Open figures
 -------------------
 
 The figures below are estimates until the source named replaces them. Each is
@@ -1127,4 +1423,10 @@ routed utilization (55.5%, run slice_route_5).
 Figure                                                                 Source
 ====================================================================== ==========================
 SRAM read and write budgets, clock advance 50 and 28 ps, hold buffers  SRAM model (typical only)
+derivative slice growth g (4%) and routed utilization (55.9%)          first routed derivative
+                                                                       slice
+derivative die (296.568 um by 210.762 um)                              first derivative top
+                                                                       floorplan
+derivative placed cells and ECO limits (about 1,680 and 310 per round) first routed derivative
+                                                                       slice and top
 ====================================================================== ==========================
