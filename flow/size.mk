@@ -32,6 +32,12 @@ SLICE_GROWTH := 1.04
 # the scan pins at its north end, so the chains return north
 SLICE_SCAN_RETURN := 1
 
+# The select of lane 0's SRAM read data, 74 loads over 34 um beside the SRAM,
+# read 331.5 ps of slew at FF after extraction against the 320 ps limit
+# (flm12_slice_signoff_1), although global routing had put it inside. The
+# repair after global routing keeps a margin of 10%.
+SLICE_SLEW_MARGIN := 10
+
 # Slice power in the top's own drop estimate, as the older three-user slice
 # drew in its sign-off run (52.5 mW, slice_signoff_3)
 TOP_SLICE_POWER_MW := 52

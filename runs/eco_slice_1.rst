@@ -78,7 +78,25 @@ power, workload at TT         n/a            35.4 mW
 
 Sign-off reads the same worst hold path in both modes, from a lane
 register into the scan input of the core reset synchronizer. The flow's
-shift-mode report reads 14.8 ps there, and the difference was not traced. The base read
+shift-mode report read 14.8 ps, because it timed none of the lane registers
+in that mode. The shift constraints hold ``scan_en`` at 1, which reaches the
+test enable of each lane clock gate, and OpenSTA passes no clock edge through
+an ICG cell whose test enable is held at 1. Every register behind the three
+lane gates was therefore unclocked in the flow's report: its clk_core
+insertion began at 141.0 ps against 134.7 ps in ``func``, where the lane
+registers sit at the low end. Sign-off clocks them through the gate and reads
+the same path as in ``func``::
+
+   g_lane[0].u_window.gain_s1[10]$_DFF_P_ -> core_reset_n_sync$_DFF_P_/SI   0.0049   slack (MET)
+
+The flow's slice report (``flow/flm_slice/final_report.tcl``) now sets each
+gate's own test enable to 0 in shift mode, as the flat timing script does,
+which leaves the gate's enable free and lets the clock through. Run again on
+the same ECO database, it reads +4.9 ps of hold at FF in ``scan_shift``,
+equal to sign-off's, with the clk_core insertion from 134.7 ps (excerpt
+``runs/excerpts/eco_slice_1_shift_hold.txt``). The repair
+stages were not affected, since they run with the functional constraints, in
+which the gates pass the clock and the path above is timed and repaired. The base read
 34.4 mW and 0.41% in the same configuration at 868 ps, so the drop stays well
 inside the slice's 1%. Power and drop rest on the typical-only SRAM model and
 are estimates.

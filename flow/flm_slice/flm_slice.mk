@@ -147,8 +147,11 @@ SLICE_SRAM_ADVANCE     ?= 50
 SLICE_LAYER_ADJUSTMENT  ?= 0.25
 SLICE_ROUTE_SLACK_LIMIT ?= -20
 
+# Slew margin (%) of the repair after global routing
+SLICE_SLEW_MARGIN ?= 0
+
 export SLICE_HOLD_MARGIN SLICE_CLUSTER_SIZE SLICE_CLUSTER_DIAMETER SLICE_PORT_REACH SLICE_SRAM_ADVANCE
-export SLICE_LAYER_ADJUSTMENT SLICE_ROUTE_SLACK_LIMIT
+export SLICE_LAYER_ADJUSTMENT SLICE_ROUTE_SLACK_LIMIT SLICE_SLEW_MARGIN
 
 # Hand-off views by sign-off's corner names, each from its own Liberty tag
 SLICE_VIEW_CORNERS := slow typical fast
@@ -181,8 +184,8 @@ $(eval $(call slice_late_stage,cts,$(SLICE_BUILD)/placed.odb,$(SLICE_FLOW)/cts.t
     $(SLICE_SRAM_ADVANCE)))
 $(eval $(call slice_late_stage,route,$(SLICE_BUILD)/cts.odb,$(SLICE_FLOW)/route.tcl, \
     $(SLICE_SDC) $(SLICE_FLOW)/report.tcl, \
-    $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SLACK_LIMIT), \
-    GLOBAL_ROUTE_DB=$(SLICE_BUILD)/global_route.odb))
+    $(SLICE_SETUP_MARGIN) $(SLICE_HOLD_MARGIN) $(SLICE_LAYER_ADJUSTMENT) $(SLICE_ROUTE_SLACK_LIMIT) \
+    $(SLICE_SLEW_MARGIN), GLOBAL_ROUTE_DB=$(SLICE_BUILD)/global_route.odb))
 
 # Final database, DEF, netlist and one SPEF for each corner
 $(eval $(call slice_late_stage,final,$(SLICE_BUILD)/route.odb,$(SLICE_FLOW)/final.tcl,$(SLICE_SDC) $(SLICE_FLOW)/report.tcl,, \

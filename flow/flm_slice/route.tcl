@@ -33,7 +33,9 @@ report_worst_slack -min
 # Repair against the routed wires
 # -----------------------------------------------------------------------------
 
-repair_design
+# Slew and capacitance keep a margin (%) against their limits, because
+# extraction can read a long net slower than global routing does
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 

@@ -1,0 +1,63 @@
+..
+   -----------------------------------------------------------------------------
+   repeatability.rst
+   Exact rebuilds of the top level
+   -----------------------------------------------------------------------------
+
+==========================
+Repeatability of the top
+==========================
+
+The slices have rebuilt byte-identically at a fixed thread count since
+slice_route_3, but two fresh-clone builds of release 1.0's top at the
+default four threads gave different databases (wire 94,437.1 against
+94,429.1 um, setup +127.3 against +127.0 ps). The top was rebuilt stage by
+stage in a clone of the release commit 26bc003, with the release run's slice
+folder copied in, and each stage's database was compared with release_1's
+by its checksum.
+
+1. First stage that differs
+---------------------------
+
+Every stage up to detailed placement gave the same database, and the tree
+stage was the first to differ. Two more tree stages from the same placed
+database differed from release_1's and from each other. The checksums are
+listed below.
+
+======================= ========== ================ ================
+Database                release_1  clone, first run clone, second run
+======================= ========== ================ ================
+``synth.v``             b9906ac0   b9906ac0         
+``global_place.odb``    98addfd3   98addfd3         
+``placed.odb``          fcac90f8   fcac90f8         fcac90f8
+``cts.odb``             d6fc3683   82a68070         432a341b
+======================= ========== ================ ================
+
+The DEF of the second clone run differs from release_1's in one net only,
+the ingress tap ``clk_axis_ingress_tap_out``, whose 73 register clock pins
+are the same but listed in another order. The first clone run differed in
+that order too, and after the hold buffers its mirroring pass flipped 3,021
+cells against release_1's 3,022::
+
+   [INFO DPL-0020] Mirrored 3022 instances        (release_1)
+   [INFO DPL-0020] Mirrored 3021 instances        (clone, first run)
+
+2. Cause
+--------
+
+``port_registers`` in ``flow/jishui_flm/clock.tcl`` collects the clock pins
+of the registers behind a group of ports as database handles and returned
+them through ``lsort -unique``. A handle's text holds its address, which
+changes from run to run, so the tap took its sinks in another order each
+time. The order of a net's pins steers the later tools (hold repair,
+mirroring and routing), and the rest of the top followed it.
+
+3. Fix and result
+-----------------
+
+The pins are now sorted by their names. With the fixed script, two tree
+stages in the clone and the tree stage of this checkout's rebuild of the
+eight-user top, each from the same placed database (fcac90f8), all gave
+``cts.odb`` 712250e9. The eight-user top database changes with the fix, so
+it no longer equals release 1.0's, and both eight-user top configurations are
+signed off again in release 1.1's run.
