@@ -1,4 +1,21 @@
 name,figure,value
+flm12_slice,bench_cycles,10908
+flm12_slice,bench_dac_samples_per_kcycle,1000
+flm12_slice,bench_user_samples_per_kcycle,12000
+flm12_slice,bench_users,12
+flm12_slice,cell_area_um2,6850.37
+flm12_slice,core_area_um2,13889.7
+flm12_slice,die_area_um2,13941.7
+flm12_slice,excepted_endpoints,184
+flm12_slice,exceptions,12
+flm12_slice,hold_slack_ns,0.009069
+flm12_slice,max_delays_ns,10.868
+flm12_slice,period_ns,0.868
+flm12_slice,power_mw,51.8303
+flm12_slice,setup_slack_ns,0.041549
+flm12_slice,synth_cells,52695
+flm12_slice,timed_endpoints,21222
+flm12_slice,wire_length_um,180828
 flm_slice,bench_cycles,10793
 flm_slice,bench_dac_samples_per_kcycle,1000
 flm_slice,bench_user_samples_per_kcycle,8000

@@ -1,0 +1,91 @@
+..
+   -----------------------------------------------------------------------------
+   twelve_users.rst
+   Layout and closure of the twelve-user derivative
+   -----------------------------------------------------------------------------
+
+==========================
+Twelve-user derivative
+==========================
+
+The derivative is built with ``make USERS_PER_SLICE=3`` from the same RTL
+and scripts as the eight-user design, into ``build/flm12_slice`` and
+``build/jishui_flm12``, at eight threads for the slice and four for the top.
+Its settings of its own stand in ``flow/size.mk``. The excerpts are
+``runs/excerpts/flm12_*``.
+
+1. Synthesis and outline
+------------------------
+
+The slice synthesized to 52,698 cells and the top to 8,899, as planned
+(plan 17.2). The eight-user netlists of both levels stayed byte-identical to
+release 1.0's after the size became a build setting (commit 9e38704). The
+floorplan sized the slice with growth 1.04::
+
+   synthesized cell area 6206.1 um2, scan growth 374.1 um2, SRAMs 842.7 um2, growth to routing 1.04
+   slice outline 96.336 x 144.720 um, 13941.7 um2, expected routed utilization 55.9%
+   lane 0: g_lane\[0\].u_chip_buffer.u_sram.u_macro MY at (0.000, 6.480) to (8.360, 40.080)
+   lane 1: g_lane\[1\].u_chip_buffer.u_sram.u_macro MY at (0.000, 56.160) to (8.360, 89.760)
+   lane 2: g_lane\[2\].u_chip_buffer.u_sram.u_macro MY at (0.000, 103.680) to (8.360, 137.280)
+
+2. Scan chains of the tall slice
+--------------------------------
+
+The first placement read +28.8 ps of setup at SS, 25 ps below the core
+paths, on the end of the core chain::
+
+   28.8 ps    5 cells ( 5 buffers)  g_lane[0].u_window.head_word[20]$_DFFE_PP_/CLK -> scan_out[0]
+
+The stitcher orders each chain as a serpentine from north to south, so the
+chain ended at the south edge, about 140 um from the scan pins at the north
+end of the spine edge. A 145 um slice makes that wire a port path of five
+buffers, and the 833 ps revision would have lost another 14 ps on its port
+budget. With ``SCAN_RETURN`` the chain runs down the west half and back up the
+east half. On the same placement the core chain then ended 34 um from its pin
+(at 62.2, 142.2 um, against 9.9, 2.7 um), for 76 um more chain wire
+(8,808 against 8,732 um). The setting is the derivative's alone, and the
+eight-user stitch, run again with the changed script, gave a byte-identical
+database. After placement the worst path was a Farrow path again::
+
+   53.3 ps   18 cells ( 3 buffers)  g_lane[2].u_farrow.g_channel[0].sample_0[0]$_DFF_P_/CLK -> g_lane[2].u_farrow.g_channel[0].coef2_s5[11]$_DFF_P_/D
+
+3. flm12_slice_route_1 and the slew miss
+----------------------------------------
+
+The slice routed with no overflow and no violation in 28 minutes, at 55.6% of
+the rectangle and +39.8 ps of setup at SS, +9.3 ps of hold at FF. Its
+sign-off run (flm12_slice_signoff_1) failed one check::
+
+   fail slew/func/FF: 16 pins over; worst _57382_/A 0.3315 ns (at most 0.32), _57494_/A 0.3314 ns (at most 0.32)
+
+The 16 pins are loads of one BUFx10 that drives 74 gates of lane 0's read
+data select, spread over 34 um beside its SRAM. Global routing had put the
+net inside the limit, so the repair after it did nothing, and the extracted
+wire was 3.6% slower. The repair after global routing now keeps a slew
+margin (``SLICE_SLEW_MARGIN``, 10% for the derivative, 0 for the eight-user
+design, whose slices therefore keep their databases). Run again from the
+route stage, it repaired two nets::
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0036] Found 1 capacitance violations.
+   [INFO RSZ-0038] Inserted 110 buffers in 2 nets.
+
+4. flm12_slice_route_2
+----------------------
+
+The second route also finished with no overflow and no violation. The
+figures are listed below, from the flow's reports (one session per mode and
+corner, on the extracted parasitics).
+
+=============================== ==================== ====================
+Figure                          flm12_slice_route_1  flm12_slice_route_2
+=============================== ==================== ====================
+outline                         96.336 x 144.720     96.336 x 144.720
+routed utilization              55.6%                55.6%
+cells (without taps)            55,241               55,248
+setup, func, SS                 +39.8 ps             +41.5 ps
+hold, func, FF                  +9.3 ps              +9.1 ps
+SLVT share                      0.6%                 0.6%
+global-route overflow           0                    0
+router violations               0                    0
+=============================== ==================== ====================
