@@ -61,3 +61,22 @@ eight-user top, each from the same placed database (fcac90f8), all gave
 ``cts.odb`` 712250e9. The eight-user top database changes with the fix, so
 it no longer equals release 1.0's, and both eight-user top configurations are
 signed off again in release 1.1's run.
+
+The whole top was then built twice with the fixed script from the same placed
+database: once in the clone (routed in 30 minutes at four threads) and once
+in this checkout's rebuild of the eight-user top. The routed databases are
+identical, and so are the final netlists and parasitics, whose files differ
+only in the SPEF's ``*DATE`` line.
+
+====================== ============ ============
+Database               clone        checkout
+====================== ============ ============
+``cts.odb``            712250e9     712250e9
+``global_route.odb``   13aa759b     13aa759b
+``route.odb``          e0d8e010     e0d8e010
+``final.v``            27204595     27204595
+====================== ============ ============
+
+Both report the same global-route wire length::
+
+   [INFO GRT-0018] Total wirelength: 108305 um
