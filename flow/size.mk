@@ -38,8 +38,14 @@ SLICE_SCAN_RETURN := 1
 # repair after global routing keeps a margin of 10%.
 SLICE_SLEW_MARGIN := 10
 
-# Slice power in the top's own drop estimate, as the older three-user slice
-# drew in its sign-off run (52.5 mW, slice_signoff_3)
+# The taller die puts each row of slice clock pins 84 um from the trunk's
+# root. That routed wire on M5 read 97 ps of slew at TT at the row buffer
+# (jishui_flm12, first route), so rows beyond 70 um get a repeater halfway.
+# The eight-user rows lie 63 um out and read 55 ps.
+TOP_TRUNK_REACH := 70
+
+# Slice power in the top's own drop estimate, as the derivative slice drew in
+# its sign-off run (51.8 mW, flm12_slice_signoff_2)
 TOP_SLICE_POWER_MW := 52
 
 else

@@ -156,7 +156,7 @@ proc repair_clock_slew {roots cell limit} {
             set x [expr {($dx + $sx) / 2.0 / $dbu}]
             set y [expr {($dy + $sy) / 2.0 / $dbu}]
             insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
-                -buffer_name clock_repeater -net_name clock_repeater
+                -buffer_name clock_repeater -net_name clock_repeater_out
             incr repaired
         }
         refresh_timing
@@ -166,8 +166,10 @@ proc repair_clock_slew {roots cell limit} {
 
 # Slice clock trunk: one buffer in the spine at the die's mid-height, fed
 # from the net given, and one at each pair of slice clock pins, north and
-# south, which the two slices of a row face across the spine
-proc build_slice_trunk {clock feed pins root_cell branch_cell} {
+# south, which the two slices of a row face across the spine. A row farther
+# than reach (um) from the root gets a repeater halfway, since the routed
+# wire is slower than the tree stage's estimate.
+proc build_slice_trunk {clock feed pins root_cell branch_cell reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set rows [dict create]
@@ -185,8 +187,16 @@ proc build_slice_trunk {clock feed pins root_cell branch_cell} {
     [$root findITerm A] connect $feed
     set index 0
     dict for {key members} $rows {
-        set branch [clock_buffer ${clock}_slice_row$index $branch_cell $centre_x [expr {$key / double($dbu)}]]
-        [$branch findITerm A] connect [[$root findITerm Y] getNet]
+        set row_y [expr {$key / double($dbu)}]
+        set branch [clock_buffer ${clock}_slice_row$index $branch_cell $centre_x $row_y]
+        set source [[$root findITerm Y] getNet]
+        if {abs($row_y - $centre_y) > $reach} {
+            set repeater [clock_buffer ${clock}_slice_reach$index $branch_cell $centre_x \
+                [expr {($row_y + $centre_y) / 2.0}]]
+            [$repeater findITerm A] connect $source
+            set source [[$repeater findITerm Y] getNet]
+        }
+        [$branch findITerm A] connect $source
         foreach iterm $members {
             $iterm disconnect
             $iterm connect [[$branch findITerm Y] getNet]

@@ -115,7 +115,7 @@ foreach port $::clock_ports {
 foreach clock {clk_core clk_axis} {
     set port_buffer [[lindex [[[$block findBTerm $clock] getNet] getITerms] 0] getInst]
     set trunk($clock) [build_slice_trunk $clock [[$port_buffer findITerm Y] getNet] \
-        [dict get $slice_pins $clock] BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+        [dict get $slice_pins $clock] BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL $::env(TOP_TRUNK_REACH)]
 }
 
 # The SRAMs hang on the trunk's row next to them
