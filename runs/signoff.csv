@@ -16,6 +16,24 @@ flm12_slice,setup_slack_ns,0.041549
 flm12_slice,synth_cells,52695
 flm12_slice,timed_endpoints,21222
 flm12_slice,wire_length_um,180828
+flm12_slice_1200,bench_cycles,10932
+flm12_slice_1200,bench_dac_samples_per_kcycle,1000
+flm12_slice_1200,bench_user_samples_per_kcycle,12000
+flm12_slice_1200,bench_users,12
+flm12_slice_1200,cell_area_um2,6850.37
+flm12_slice_1200,cells_added_moved_pct,0
+flm12_slice_1200,core_area_um2,13889.7
+flm12_slice_1200,die_area_um2,13941.7
+flm12_slice_1200,excepted_endpoints,184
+flm12_slice_1200,exceptions,12
+flm12_slice_1200,hold_slack_ns,0.008906
+flm12_slice_1200,max_delays_ns,10.833
+flm12_slice_1200,period_ns,0.833
+flm12_slice_1200,power_mw,53.3347
+flm12_slice_1200,setup_slack_ns,0.025611
+flm12_slice_1200,synth_cells,52695
+flm12_slice_1200,timed_endpoints,21222
+flm12_slice_1200,wire_length_um,180822
 flm_slice,bench_cycles,10793
 flm_slice,bench_dac_samples_per_kcycle,1000
 flm_slice,bench_user_samples_per_kcycle,8000
