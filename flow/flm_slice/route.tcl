@@ -33,9 +33,17 @@ report_worst_slack -min
 # Repair against the routed wires
 # -----------------------------------------------------------------------------
 
-# Slew and capacitance keep a margin (%) against their limits, because
-# extraction can read a long net slower than global routing does
-repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
+# Slew and capacitance keep a margin (%) against their limits where one is
+# set, because extraction can read a long net slower than global routing
+# does. Without one the command is given no margin option at all: with an
+# explicit 0 the eight-user slice's database differed from release 1.0's in
+# the order of its internal object lists (334 bytes), though its DEF, netlist,
+# parasitics and views were identical.
+if {$::env(SLICE_SLEW_MARGIN) > 0} {
+    repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $::env(SLICE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN)
 
