@@ -35,10 +35,7 @@ report_worst_slack -min
 
 # Slew and capacitance keep a margin (%) against their limits where one is
 # set, because extraction can read a long net slower than global routing
-# does. Without one the command is given no margin option at all: with an
-# explicit 0 the eight-user slice's database differed from release 1.0's in
-# the order of its internal object lists (334 bytes), though its DEF, netlist,
-# parasitics and views were identical.
+# does. Without one the command runs as in release 1.0.
 if {$::env(SLICE_SLEW_MARGIN) > 0} {
     repair_design -slew_margin $::env(SLICE_SLEW_MARGIN)
 } else {
