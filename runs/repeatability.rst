@@ -80,3 +80,19 @@ Database               clone        checkout
 Both report the same global-route wire length::
 
    [INFO GRT-0018] Total wirelength: 108305 um
+
+4. The slice's route stage
+--------------------------
+
+Rebuilt from the same tree-stage database (``cts.odb`` 36b6dfaa), the
+eight-user slice's route stage gave a database that differs from release_1's
+in 334 bytes, twice: once in a clone of the release commit with its scripts
+unchanged, and once in this checkout. Both reruns agree with each other
+(``route.odb`` d56e2507 against release_1's 8d1000ba), and their logs equal
+release_1's but for run times. The bytes that differ are the order of
+internal object lists: the DEF written from either database is the same
+(1a665562), and so are the routed netlist (f3c43a75), the abstract
+(92e4a711), the parasitics but for their date line, and the Liberty views of
+every corner. The hand-off views of the eight-user slice are therefore those
+of release 1.0, while its ``.odb`` file does not repeat byte for byte from
+one day to the next.

@@ -89,3 +89,58 @@ SLVT share                      0.6%                 0.6%
 global-route overflow           0                    0
 router violations               0                    0
 =============================== ==================== ====================
+
+5. Top: flm12_top_route_1
+-------------------------
+
+The top keeps the eight-user floorplan scripts. With the derivative's slice
+abstract they gave the die below (floorplan report)::
+
+   channel rows                         24
+   die height                      297.000 um  (2 x slice + channel)
+   spine width by area               9.415 um
+   spine width by SRAM              18.080 um
+   spine width                      18.090 um  (snapped to sites)
+   die width                       210.762 um  (2 x slice + spine)
+   die area                        62596.3 um2
+
+The first route had no overflow and no violation, with +122.0 ps of setup at
+SS, but its sign-off run (flm12_top_signoff_1) could not read the netlist,
+and the flow read -2.7 ps of hold at FF on a scan hop between two segment
+write registers::
+
+   error run: yosys exited with 1: ... ERROR: Cannot add cell `\clock_repeater2129' because a signal with the same name was already created ...
+   fail hold/func/FF: -0.002691 ns (at least 0), seg_wr_data[22]$_DFF_P_/QN to seg_wr_data[52]$_DFF_P_/SI; 3 of 5693 endpoints miss
+
+The clock-slew repair had named a repeater and its output net alike, which a
+Verilog netlist cannot hold, and the parasitics of those nets were partial in
+both the flow's and sign-off's extraction. The repeaters' nets now take a name
+of their own. The flow's report also read 97 ps of slew at TT at the row
+buffers of the slice trunk, whose M5 branches run 84 um from the root on the
+taller die, against 63 um in the eight-user top::
+
+   func        typical  Clock network slew: 2888 pins, worst 97.4 ps at clk_core_slice_row0/A, 5 over 60 ps
+
+Rows farther than 70 um from the root now get a repeater halfway
+(``TOP_TRUNK_REACH``, the derivative's alone).
+
+6. Top: flm12_top_route_2
+-------------------------
+
+The second route, from the tree stage, removed both faults. Hold at FF read
++4.1 ps and setup +119.3 ps at SS, with 718 hold buffers. The worst network
+slew moved to the ingress tap's feed, 84.7 ps at SS on a buffer input, which
+sign-off does not judge (its clock-pin slew bar is for register and macro
+clock pins at TT). The flow's own measure put the first register of the
+top's core chain 45.0 ps after the clk_core mean at SS::
+
+   func        slow     clk_core  port registers within  +45.0 ps of the mean (seg_wr_data[111]$_DFF_P_/CLK)
+
+The core chain starts and ends in the south of the 297 um spine, where the
+register tree arrives latest: the tree builder placed the south branch's
+buffer at mid-height and the long wire below it took a repair buffer and a
+slew repeater, so the south leaves arrive about 60 ps after the north ones.
+The chain's end registers are port registers in the functional mode too,
+held to 5% of the period (43.4 ps) by sign-off, so they now hang on a tap of
+their own at the mean, as the DAC registers do (``TOP_SCAN_TAP_PORTS``, the
+derivative's alone).
