@@ -44,12 +44,6 @@ SLICE_SLEW_MARGIN := 10
 # The eight-user rows lie 63 um out and read 55 ps.
 TOP_TRUNK_REACH := 70
 
-# The top's core chain starts and ends in the south of the 297 um spine,
-# whose register tree arrives there about 45 ps after its mean at SS, beyond
-# the 43.4 ps that sign-off allows a port register (jishui_flm12, second
-# route). Its end registers get a tap at the mean, as the DAC registers do.
-TOP_SCAN_TAP_PORTS := scan_in[8] scan_out[8]
-
 # Slice power in the top's own drop estimate, as the derivative slice drew in
 # its sign-off run (51.8 mW, flm12_slice_signoff_2)
 TOP_SLICE_POWER_MW := 52
