@@ -40,6 +40,12 @@ slice_route_5       GDS and views    +39.7     0         +5.1   0        0     3
 top_route_5         GDS and views    +126.6    0         +9.1   0        0     7,725        1,224
 eco_slice_1         ECO, 833 ps      +26.0     0         +4.9   0        0     37,560       4,642
 eco_top_1           ECO, 833 ps      +93.4     0         +9.1   0        0     7,725        1,224
+flm12_slice_route_1 GDS and views    +39.8     0         +9.3   0        0     55,241       6,849
+flm12_slice_route_2 GDS and views    +41.5     0         +9.1   0        0     55,248       6,850
+eco12_slice_1       ECO, 833 ps      +25.6     0         +8.9   0        0     55,248       6,850
+flm12_top_route_1   GDS and views    +122.0    0         -2.7   0        0     10,472       1,654
+flm12_top_route_2   GDS and views    +119.3    0         +4.1   0        0     10,428       1,652
+flm12_top_route_3   GDS and views    +101.1    0         +6.6   0        0     10,511       1,659
 =================== ================ ========= ========= ====== ======== ===== ============ ================
 
 Records:
@@ -71,6 +77,17 @@ Records:
   PASS).
 - :doc:`release` covers release_1, the ``make signoff`` from a fresh clone of
   the release commit.
+- :doc:`twelve_users` covers the twelve-user derivative: flm12_slice_route_1
+  (chains that return north, the slew miss of its sign-off run
+  flm12_slice_signoff_1) and flm12_slice_route_2 (SIGNOFF PASS in
+  flm12_slice_signoff_2), and the tops flm12_top_route_1 (unreadable netlist
+  and trunk slew, flm12_top_signoff_1), flm12_top_route_2 (SIGNOFF PASS in
+  flm12_top_signoff_2) and flm12_top_route_3 (a scan tap that made the chain
+  end later, withdrawn). Its runs are made with ``make USERS_PER_SLICE=3``.
+- :doc:`eco12_slice_1` covers the derivative slice's 1.2 GHz round and its
+  sign-off run flm12_slice_1200_signoff_1 (SIGNOFF PASS).
+- :doc:`repeatability` covers the search for the top's first differing stage,
+  its cause and fix, and the slice route stage's database order.
 
 The whole flow was also run from a fresh clone (run clean_signoff_1): ``make
 signoff THREADS=6 SIGNOFF_RECORD=``, started on commit d911acd and updated to

@@ -1,25 +1,29 @@
 # Jishui-FLM
 
-Jishui-FLM is the spread-spectrum forward-link modulator of a data-relay ground terminal, built for eight users in ASAP7 at 1.152 GHz and, after timing ECO, at 1.2 GHz. It takes pulse-shaped chips and trajectory segments on one 64-bit AXI4-Stream, resamples each user's chips with a cubic Lagrange Farrow interpolator steered by the user's own code-phase generator, applies a 12-bit gain, and sums all users into one 16-bit I and Q sample per core clock for the DAC transport. Four hardened slices (`flm_slice`) of two users each (`USERS_PER_SLICE` = 2, set in `rtl/flm_pkg.sv`) sit around a central spine of the top (`jishui_flm`), which holds the ingress, the segment store, the epoch distribution, the adder tree and the register-ring node. The design has ten SRAMs.
+Jishui-FLM is the spread-spectrum forward-link modulator of a data-relay ground terminal in ASAP7, at 1.152 GHz and, after timing ECO, at 1.2 GHz. It takes pulse-shaped chips and trajectory segments on one 64-bit AXI4-Stream, resamples each user's chips with a cubic Lagrange Farrow interpolator steered by the user's own code-phase generator, applies a 12-bit gain, and sums all users into one 16-bit I and Q sample per core clock for the DAC transport. Four hardened slices (`flm_slice`) sit around a central spine of the top (`jishui_flm`), which holds the ingress, the segment store, the epoch distribution, the adder tree and the register-ring node. The same RTL builds two sizes, chosen when a build starts: the released eight-user design (two users per slice, ten SRAMs) and the twelve-user derivative (three users per slice, 14 SRAMs, `make USERS_PER_SLICE=3`).
 
 <img src="runs/pictures/top_routed.png" width="240" alt="Routed top level: four slices around the spine, segment SRAMs at its south end">
 
-The picture is the routed top of run top_route_5; the routed slice is in `runs/pictures/slice_routed.png`. The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review table is `doc/design_review.rst`, and the hand-off of both revisions is described in `doc/integration.rst`.
+The picture is the routed eight-user top of run top_route_5; the routed slices of both sizes are in `runs/pictures/`. The specification is `doc/plan.rst` (the derivative in its section 17), the ports and registers are in `doc/interface.rst`, the review table is `doc/design_review.rst`, and the hand-off is described in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit 26bc003. A `make signoff` from a fresh clone of it (run release_1) rebuilt both revisions of both levels and gave SIGNOFF PASS for all four configurations: the slice and the top at 1.152 GHz (`signoff/flm_slice.toml`, `signoff/jishui_flm.toml`) and at 1.2 GHz (`signoff/flm_slice_1200.toml`, `signoff/jishui_flm_1200.toml`). The project's own checks passed in the same run: floorplan and SLVT measurements of both revisions, the scan-shift simulation of both revisions, the four-state simulation, and flat timing at 868 ps and at 833 ps. `signoff/pending` is empty. The release run is recorded in `runs/release.rst`; the commits after 26bc003 change records and documents only. The figures below come from release_1 unless another run is named, and the runs are listed in `runs/index.rst`.
+Release 1.0 is commit 26bc003, the eight-user design in both revisions. A `make signoff` from a fresh clone of it (run release_1) gave SIGNOFF PASS for its four configurations and every own check passed (`runs/release.rst`). Release 1.1, which adds the twelve-user derivative, is not declared yet: it needs one `make signoff` from a fresh clone over all eight configurations, which has not been run.
 
-The 1.2 GHz revision was made from the routed base by one scripted ECO round at each level (`eco/`). The slice round swapped 23 cells to SLVT and added or moved none; the top needed no change. Function, floorplan, pins, macros and clock tree are those of the base, as sign-off's frozen and equivalence checks show.
+The eight-user design is unchanged in function and size. Its synthesized netlists are byte-identical to release 1.0's, and so are the rebuilt slice views of both revisions (netlist, DEF, LEF, Liberty, parasitics); the slice's `.odb` files repeat in content but not in the order of internal lists (`runs/repeatability.rst`). Its top changed: the tree stage now sorts tap sinks by name, so that the top rebuilds exactly (it did not before), and clock-slew repeaters' nets have names of their own. The rebuilt eight-user top was signed off again in this checkout (FIGURE_TOP8).
 
-Closed:
-- Specification, reference model and RTL of both levels at `USERS_PER_SLICE` = 2, frozen at commit d5e0572; the RTL also synthesizes at 3 and 4 (`runs/two_users.rst`).
-- The self-checking bench (twelve runs, about 2 s together) at both core periods; coverage 100% of lines and branches at both levels. The sustained workload sits at the 1.2 GHz ingress limit (1.972 samples per core clock against 1.974); its case was corrected when it could not be fed at that ratio (`runs/eco_slice_1.rst`, section 4).
-- Both revisions of the slice (79.488 x 118.800 um, 55.5% routed) and of the top (die 177.066 x 245.160 um, channels 7.128 um, spine 18.090 um), signed off.
-- The ECO rounds with their records (`runs/eco_slice_1.rst`, `runs/eco_top_1.rst`) and configurations, and the hand-off of both revisions, built by `make`.
+The twelve-user derivative, built and signed off in this checkout (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`):
+
+- Slice at 1.152 GHz: SIGNOFF PASS (flm12_slice_signoff_2).
+- Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps (flm12_slice_1200_signoff_1).
+- Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_2), with the clk_core port skew at 42.5 ps against 43.4 ps.
+- Top at 1.2 GHz: FIGURE_TOP12_1200
+- Own checks: four-state 28 passed, scan shift of the slice 9 passed (own12 runs); FIGURE_OWN12
 
 Open:
-- The bench cannot see whether a disabled user's lane clock has stopped, since sign-off's bench may not reach inside the design (review row M1); a mutant that keeps the clock running survives at both levels, in both revisions.
+- Release 1.1: the fresh-clone `make signoff` of both sizes.
+- FIGURE_OPEN12
+- The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
 
 ## Targets and results
