@@ -1239,7 +1239,8 @@ made on the outline that it first sizes without them. The tapcell command
 places 1,878 taps (55 um2). The outline is 96.336 um by 144.720 um
 (13,941.7 um2), and the floorplan script expects it to route at 55.9%. With
 the eight-user slice's cell growth of 1.05 and the taps as placed, the same
-outline reads 56.0%. The 1.2 GHz revision keeps the outline and is held to
+outline reads 56.0%. The routed slice read 55.6% (run
+flm12_slice_route_2). The 1.2 GHz revision keeps the outline and is held to
 the same band of 55 to 57% (Section 17.10).
 
 CI places the derivative slice as well. ``make ci-derivative`` runs global
@@ -1397,8 +1398,9 @@ synthesized cells (37,560 from 35,385), so the derivative slice should hold
 about 56,000 placed cells, and a slice round may then change about 1,680. The
 three-user slice of run slice_route_3 held 55,451. By the same ratio at the
 top (7,725 from 6,644), the derivative top should hold about 10,300 and a top
-round may change about 310. The exact counts come with the first routed slice
-and top.
+round may change about 310. The routed slice holds 55,248 placed cells and
+the routed top 10,428 (runs flm12_slice_route_2 and flm12_top_route_2), so a
+round may add or move 1,657 cells in the slice and 312 at the top.
 
 The 1.2 GHz slice keeps the base outline, and ``make measure-1200`` holds it
 to the base band of 55 to 57% (``SLICE_ROUTED_BAND``). The derivative's base
@@ -1417,16 +1419,13 @@ most 28% after the ECO rounds, as in the eight-user design (Section 14).
 
 The figures below are estimates until the source named replaces them. Each is
 marked where it is given. The routed slices replaced the growth g (5%) and the
-routed utilization (55.5%, run slice_route_5).
+routed utilization (55.5%, run slice_route_5), and the derivative's routed
+slice and top replaced its utilization (55.6%), die (210.762 um by
+297.000 um) and placed cells (runs flm12_slice_route_2 and
+flm12_top_route_2).
 
 ====================================================================== ==========================
 Figure                                                                 Source
 ====================================================================== ==========================
 SRAM read and write budgets, clock advance 50 and 28 ps, hold buffers  SRAM model (typical only)
-derivative slice growth g (4%) and routed utilization (55.9%)          first routed derivative
-                                                                       slice
-derivative die (296.568 um by 210.762 um)                              first derivative top
-                                                                       floorplan
-derivative placed cells and ECO limits (about 1,680 and 310 per round) first routed derivative
-                                                                       slice and top
 ====================================================================== ==========================
