@@ -78,15 +78,33 @@ jishui_flm,core_area_um2,43313.9
 jishui_flm,die_area_um2,43409.5
 jishui_flm,excepted_endpoints,716
 jishui_flm,exceptions,32
-jishui_flm,hold_slack_ns,0.007451
+jishui_flm,hold_slack_ns,0.00948
 jishui_flm,max_delays_ns,12.534
 jishui_flm,period_ns,0.868
-jishui_flm,power_mw,158.535
-jishui_flm,setup_slack_ns,0.127344
+jishui_flm,power_mw,158.537
+jishui_flm,setup_slack_ns,0.126837
 jishui_flm,synth_cells,6638
 jishui_flm,timed_endpoints,9640
 jishui_flm,user_samples_per_kcycle_each,1000
-jishui_flm,wire_length_um,94437.1
+jishui_flm,wire_length_um,94414.4
+jishui_flm12,bench_cycles,10908
+jishui_flm12,bench_dac_samples_per_kcycle,1000
+jishui_flm12,bench_user_samples_per_kcycle,12000
+jishui_flm12,bench_users,12
+jishui_flm12,cell_area_um2,1651.87
+jishui_flm12,core_area_um2,62482.5
+jishui_flm12,die_area_um2,62596.3
+jishui_flm12,excepted_endpoints,1020
+jishui_flm12,exceptions,32
+jishui_flm12,hold_slack_ns,0.006485
+jishui_flm12,max_delays_ns,12.534
+jishui_flm12,period_ns,0.868
+jishui_flm12,power_mw,230.474
+jishui_flm12,setup_slack_ns,0.119277
+jishui_flm12,synth_cells,8893
+jishui_flm12,timed_endpoints,12084
+jishui_flm12,user_samples_per_kcycle_each,1000
+jishui_flm12,wire_length_um,130612
 jishui_flm_1200,bench_cycles,10824
 jishui_flm_1200,bench_dac_samples_per_kcycle,1000
 jishui_flm_1200,bench_user_samples_per_kcycle,8000
