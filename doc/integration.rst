@@ -298,3 +298,66 @@ fresh clone of the release commit (run release_1, recorded in
 project's own checks passed. ``signoff/pending`` is empty. The lane clock
 gate of a disabled user cannot be observed from the ports, so no test shows
 that its clock stops (Jishui-FLM Design Review, row M1).
+
+-----------------------------
+12. Twelve-user derivative
+-----------------------------
+
+The same RTL is also built with three users per slice, as a derivative that
+serves twelve users with 14 SRAMs (Jishui-FLM Specification, Section 17).
+Its modules keep their names, so the block is again ``jishui_flm`` with four
+``flm_slice`` copies, and its pins, clocks, resets, modes and port budgets are
+those of the eight-user block. What changes at the ports is listed in
+Jishui-FLM Interface, Section 1.3: the user count, the status and enable
+fields, the lane selects and user buses of the slice and the epoch latency
+(26 cycles). The derivative is built with ``make USERS_PER_SLICE=3``, and
+``make`` builds both sizes. Its names are listed below.
+
+=================== ================================ ================================
+Item                Base                             1.2 GHz
+=================== ================================ ================================
+Build folders       ``build/flm12_slice``,           ``build/flm12_slice_1200``,
+                    ``build/jishui_flm12``           ``build/jishui_flm12_1200``
+Hand-off folders    ``build/handoff/flm12_slice``,   ``build/handoff/flm12_slice_1200``,
+                    ``build/handoff/jishui_flm12``   ``build/handoff/jishui_flm12_1200``
+Sign-off            ``signoff/flm12_slice.toml``,    ``signoff/flm12_slice_1200.toml``,
+                    ``signoff/jishui_flm12.toml``    ``signoff/jishui_flm12_1200.toml``
+=================== ================================ ================================
+
+The hand-off folders hold the same files as the eight-user ones (Section 3),
+named after the level. The constraints are the eight-user design's files,
+and the slice budgets of Section 4 apply unchanged. Its sizes, from the
+routed databases, are listed below.
+
+====================================== ======================== ===================
+Item                                   Size                     Run
+====================================== ======================== ===================
+die                                    210.762 um x 297.000 um  flm12_top_route_2
+spine                                  18.090 um wide           flm12_top_route_2
+west and east channels                 7.128 um wide            flm12_top_route_2
+slice, long edge vertical in R0        96.336 um x 144.720 um   flm12_slice_route_2
+slice cells                            55,248                   flm12_slice_route_2
+top cells, slices excluded             10,428                   flm12_top_route_2
+====================================== ======================== ===================
+
+The slice's three SRAMs stand in one column on its west edge, and its 300
+pins on the spine edge. The top core chain holds 1,695 flip-flops, the top
+axis chain 437 and the ring chain 378, and the slice core chains 4,982 and
+the slice axis chains 150, which sets the shift length at 4,982 cycles
+(49.8 us).
+
+The power and drop figures of the derivative, from its sign-off runs, are
+listed below. They rest on the typical-only SRAM model and are estimates.
+
+====================== ======== ============== ==========================================
+Figure                 Base     1.2 GHz        Runs
+====================== ======== ============== ==========================================
+slice power            51.8 mW  53.3 mW        flm12_slice_signoff_2,
+                                               flm12_slice_1200_signoff_1
+slice drop, worst rail 0.41%    0.43%          the same
+top drop, worst rail   0.61%    TOP12_1200_IR  flm12_top_signoff_2, TOP12_1200_RUN
+whole block power      230.5 mW TOP12_1200_PW  the same
+====================== ======== ============== ==========================================
+
+The derivative slice's 1.2 GHz revision took one ECO round of 8 Vt swaps
+(``runs/eco12_slice_1.rst``). TOP12_ECO_SENTENCE

@@ -144,3 +144,25 @@ The chain's end registers are port registers in the functional mode too,
 held to 5% of the period (43.4 ps) by sign-off, so they now hang on a tap of
 their own at the mean, as the DAC registers do (``TOP_SCAN_TAP_PORTS``, the
 derivative's alone).
+
+Sign-off itself passed the second route (flm12_top_signoff_2), with the
+port registers of clk_core at 42.5 ps from its own mean, against 43.4 ps::
+
+   port_skew/func/SS/clk_core | 0.042483 ns (at most 0.0434), seg_wr_data[111]$_DFF_P_/CLK at 0.3489, mean 0.3064; 0 of 36 port registers over
+
+7. Top: flm12_top_route_3, withdrawn
+------------------------------------
+
+The third route hung both ends of the core chain on one tap at the mean. The
+two registers lie far apart, so the tap stood between them and drove long
+wires to both, and the first register came out later, with a slow edge::
+
+   func        slow     Clock network slew: 2916 pins, worst 132.6 ps at seg_wr_data\[111\]$_DFF_P_/CLK, 21 over 60 ps
+   func        slow     clk_core  port registers within  +66.2 ps of the mean (seg_wr_data[111]$_DFF_P_/CLK)
+
+The change was withdrawn before sign-off, and the top was built again from
+the tree stage with the second route's scripts. That rebuild gave the second
+route's figures, and sign-off's netlist and parasitics written from it are
+identical to those of flm12_top_signoff_2, so that run stands for the
+committed scripts. The margin of 0.9 ps on the port skew is the derivative
+top's narrowest figure: at 833 ps the limit falls to 41.65 ps.
