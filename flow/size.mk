@@ -44,6 +44,13 @@ SLICE_SLEW_MARGIN := 10
 # The eight-user rows lie 63 um out and read 55 ps.
 TOP_TRUNK_REACH := 70
 
+# The derivative top holds +4.1 ps at FF at 833 ps before its round, which
+# sign-off reads as +6.5 ps. The round's hold margin of 5 ps added one buffer
+# for it, and the incremental route then left 64 spacing violations beside
+# the clock delay chain (eco12_top_1), so the top's round repairs hold only
+# below zero.
+ECO_TOP_HOLD_MARGIN := 0
+
 # Slice power in the top's own drop estimate, as the derivative slice drew in
 # its sign-off run (51.8 mW, flm12_slice_signoff_2)
 TOP_SLICE_POWER_MW := 52

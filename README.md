@@ -10,7 +10,7 @@ The picture is the routed eight-user top of run top_route_5; the routed slices o
 
 Release 1.0 is commit 26bc003, the eight-user design in both revisions. A `make signoff` from a fresh clone of it (run release_1) gave SIGNOFF PASS for its four configurations and every own check passed (`runs/release.rst`). Release 1.1, which adds the twelve-user derivative, is not declared yet: it needs one `make signoff` from a fresh clone over all eight configurations, which has not been run.
 
-The eight-user design is unchanged in function and size. Its synthesized netlists are byte-identical to release 1.0's, and so are the rebuilt slice views of both revisions (netlist, DEF, LEF, Liberty, parasitics); the slice's `.odb` files repeat in content but not in the order of internal lists (`runs/repeatability.rst`). Its top changed: the tree stage now sorts tap sinks by name, so that the top rebuilds exactly (it did not before), and clock-slew repeaters' nets have names of their own. The rebuilt eight-user top was signed off again in this checkout (FIGURE_TOP8).
+The eight-user design is unchanged in function and size. Its synthesized netlists are byte-identical to release 1.0's, and so are the rebuilt slice views of both revisions (netlist, DEF, LEF, Liberty, parasitics); the slice's `.odb` files repeat in content but not in the order of internal lists (`runs/repeatability.rst`). Its top changed: the tree stage now sorts tap sinks by name, so that the top rebuilds exactly (it did not before), and clock-slew repeaters' nets have names of their own. The rebuilt eight-user top was signed off again in this checkout (top_signoff_6 at 868 ps: SIGNOFF PASS, setup +126.8 ps, hold +9.5 ps; top_1200_signoff_3 at 833 ps: SIGNOFF PASS, +93.4 ps, +9.5 ps; the slice configurations again in slice_signoff_6 and slice_1200_signoff_3, SIGNOFF PASS; own checks all pass in own_checks_3).
 
 The twelve-user derivative, built and signed off in this checkout (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`):
 
@@ -18,7 +18,7 @@ The twelve-user derivative, built and signed off in this checkout (`runs/twelve_
 - Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps (flm12_slice_1200_signoff_1).
 - Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_2), with the clk_core port skew at 42.5 ps against 43.4 ps.
 - Top at 1.2 GHz: FIGURE_TOP12_1200
-- Own checks: four-state 28 passed, scan shift of the slice 9 passed (own12 runs); FIGURE_OWN12
+- Own checks of the base: four-state 28 passed, scan shift 9 and 29 passed, measure 15 and 25 passed, flat timing 28 passed (own12_checks_1, flat12_timing_1).
 
 Open:
 - Release 1.1: the fresh-clone `make signoff` of both sizes.
@@ -48,6 +48,25 @@ The table compares each target of the specification with the measured figures of
 | Power (workload, TT) | | slice 34.4 mW, whole block 158.5 mW | slice 35.4 mW, whole block 163.0 mW | release_1 (estimates) |
 | Layers | slice M1-M6, top M1-M7 | checked | checked | `make measure`, `measure-1200` |
 
+The twelve-user derivative's figures are listed below, against the same targets. Timing figures are sign-off's, as above; the runs are listed in `runs/index.rst`.
+
+| Target | Specification | Base, 1.152 GHz | Final, 1.2 GHz | Source |
+|---|---|---|---|---|
+| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +41.5 ps, hold +9.1 ps; top +119.3 ps, +6.5 ps | slice setup +25.6 ps, hold +8.9 ps; TOP12_1200_SLACK | flm12_slice_signoff_2, flm12_top_signoff_2, flm12_slice_1200_signoff_1, TOP12_1200_RUN |
+| Flat timing, block with its four slices | both modes, SS and FF | setup +41.5 ps, hold +6.5 ps | FLAT12_1200 | flat12_timing_1, flat12_timing_1200_1 |
+| DAC throughput | 1000 samples per kcycle | 1000 | 1000 | bench workload |
+| User throughput | 1000 samples per kcycle per user | 1000 each (12,000 for 12 users) | 1000 each | bench workload |
+| Epoch latency | at most 30 cycles | 26 on every measured epoch | 26 | bench |
+| Cells, whole design | | 219,691 synthesized (4 x 52,698 + 8,899), 231,420 routed (4 x 55,248 + 10,428) | the same, 8 of them swapped in Vt in each slice | flm12_slice_route_2, flm12_top_route_2, eco12_slice_1 |
+| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), TOP12_ECO | flm12_slice_1200_signoff_1, TOP12_1200_RUN |
+| Slice outline | 3:2, 56% routed within one point; goal at most 14,200 um2 | 96.336 x 144.720 um (13,941.7 um2), 55.6% | the same | flm12_slice_route_2, `make USERS_PER_SLICE=3 measure` |
+| Top die | channels at most 10 um; goal at most 63,700 um2 | 210.762 x 297.000 um (62,596 um2), channels 7.128 um, spine 18.090 um | the same | flm12_top_route_2 |
+| SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | SLVT12_1200 | own12_checks_1 |
+| Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.43%, TOP12_1200_IR | sign-off runs above (estimates) |
+| Clock-pin slew | 60 ps at TT | slice 26.2 ps, top 55.8 ps | slice 26.2 ps, TOP12_1200_SLEW | sign-off runs above |
+| Port skew, top clk_core | 5% of the period | 42.5 ps (limit 43.4 ps) | TOP12_1200_SKEW | sign-off runs above |
+| Power (workload, TT) | | slice 51.8 mW, whole block 230.5 mW | slice 53.3 mW, TOP12_1200_POWER | sign-off runs above (estimates) |
+
 The plan's size rests on the users per slice: two users per slice come to 148,184 synthesized cells, three to 219,691 and four to 292,862, so two is nearest the planned 128,000 (`runs/two_users.rst`). No unit was reduced.
 
 ## Release 1.0
@@ -64,14 +83,14 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs.
+It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. A dry run of `.ci/run` on a fresh clone took 23.5 minutes on a loaded machine.
 
-Other targets:
+Each target builds one size, the eight-user design by default and the derivative with `USERS_PER_SLICE=3`, except `make` and `make signoff`, which build both side by side. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | builds both revisions of both levels and gathers the hand-off views under `build/handoff/` |
-| `make signoff` | builds everything from RTL, runs `signoff run` on all four configurations, then the own checks of both revisions; it fails if any of them fails |
+| `make` | builds both revisions of both levels of both sizes and gathers the hand-off views under `build/handoff/` |
+| `make signoff` | builds everything from RTL, runs `signoff run` on all eight configurations, then the own checks of both revisions of both sizes; it fails if any of them fails |
 | `make slice-views`, `make top-views` | one level's routed base database, GDS and views |
 | `make eco-views`, `make eco-top` | the 1.2 GHz ECO rounds of the slice, then of the top, with their views |
 | `make measure`, `make measure-1200` | utilization, SRAM places and orientations, pin sides, layers, channels, spine and SLVT share (`tests/check_floorplan.py`) |
