@@ -295,7 +295,8 @@ placed cells added or moved.
 Both revisions are signed off at both levels. A ``make signoff`` from a
 fresh clone of the release commit (run release_1, recorded in
 ``runs/release.rst``) gave SIGNOFF PASS for all four configurations, and the
-project's own checks passed. ``signoff/pending`` is empty. The lane clock
+project's own checks passed. ``signoff/pending`` lists only the twelve-user
+top at 1.2 GHz (Section 12). The lane clock
 gate of a disabled user cannot be observed from the ports, so no test shows
 that its clock stops (Jishui-FLM Design Review, row M1).
 
@@ -355,9 +356,14 @@ Figure                 Base     1.2 GHz        Runs
 slice power            51.8 mW  53.3 mW        flm12_slice_signoff_2,
                                                flm12_slice_1200_signoff_1
 slice drop, worst rail 0.41%    0.43%          the same
-top drop, worst rail   0.61%    TOP12_1200_IR  flm12_top_signoff_2, TOP12_1200_RUN
-whole block power      230.5 mW TOP12_1200_PW  the same
+top drop, worst rail   0.61%    not run        flm12_top_signoff_2
+whole block power      230.5 mW not run        the same
 ====================== ======== ============== ==========================================
 
 The derivative slice's 1.2 GHz revision took one ECO round of 8 Vt swaps
-(``runs/eco12_slice_1.rst``). TOP12_ECO_SENTENCE
+(``runs/eco12_slice_1.rst``). The derivative top at 1.2 GHz is not signed
+off: the base's clk_core port register at the end of the top core chain sits
+42.5 ps from the mean, which meets the 43.4 ps bar at 868 ps but not the
+41.65 ps bar at 833 ps, and the ECO keeps the clock tree
+(``runs/eco12_top_1.rst``). Its 1.2 GHz views are built by ``make`` but are
+not hand-off quality until that is fixed in the base.
