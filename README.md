@@ -20,6 +20,8 @@ The twelve-user derivative, built and signed off in this checkout (`runs/twelve_
 - Top at 1.2 GHz: not signed off. Its clk_core port skew is 42.5 ps in the base against 41.65 ps at 833 ps, which the frozen clock tree keeps, so it stands in `signoff/pending` with its cause (`runs/eco12_top_1.rst`, section 3). The first ECO attempt added a hold buffer that left 64 routing violations; the round now repairs hold only below zero.
 - Own checks of the base: four-state 28 passed, scan shift 9 and 29 passed, measure 15 and 25 passed, flat timing 28 passed (own12_checks_1, flat12_timing_1).
 
+The figures of this checkout's runs come from databases built with the flow scripts of commit cb2dbf4, which later commits leave unchanged except for the derivative top's ECO hold margin (`flow/size.mk`). The eight-user figures in the first table are release_1's.
+
 Open:
 - Release 1.1: the fresh-clone `make signoff` of both sizes.
 - The twelve-user top at 1.2 GHz: the port-skew miss above, whose fix (the core chain's ends, or the south branch of the top's register tree) must go into the base, which then needs its sign-off again; and the second ECO attempt's sign-off run.
@@ -83,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. A dry run of `.ci/run` on a fresh clone took 23.5 minutes on a loaded machine.
+It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. Dry runs of `.ci/run` on fresh clones took 23.5 and 18.3 minutes on a machine busy with layout runs.
 
 Each target builds one size, the eight-user design by default and the derivative with `USERS_PER_SLICE=3`, except `make` and `make signoff`, which build both side by side. Other targets:
 
