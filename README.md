@@ -20,7 +20,7 @@ The twelve-user derivative, built and signed off in this checkout (`runs/twelve_
 - Top at 1.2 GHz: not signed off. Its clk_core port skew is 42.5 ps in the base against 41.65 ps at 833 ps, which the frozen clock tree keeps, so it stands in `signoff/pending` with its cause (`runs/eco12_top_1.rst`, section 3). The first ECO attempt added a hold buffer that left 64 routing violations; the round now repairs hold only below zero.
 - Own checks of the base: four-state 28 passed, scan shift 9 and 29 passed, measure 15 and 25 passed, flat timing 28 passed (own12_checks_1, flat12_timing_1).
 
-The figures of this checkout's runs come from databases built with the flow scripts of commit cb2dbf4, which later commits leave unchanged except for the derivative top's ECO hold margin (`flow/size.mk`). The eight-user figures in the first table are release_1's.
+The figures of this checkout's runs come from databases built with the flow scripts of commit d2eff7d, which later commits leave unchanged except for the derivative top's ECO hold margin (`flow/size.mk`). The eight-user figures in the first table are release_1's.
 
 Open:
 - Release 1.1: the fresh-clone `make signoff` of both sizes.
