@@ -47,8 +47,22 @@ positive hold takes no buffer and no reroute.
 2. Second attempt
 -----------------
 
-The round was run again with that margin; its figures and sign-off run are
-listed in the runs table and the README when they are complete.
+With that margin the round changed nothing, and still the first iteration of
+its detailed route found 60 violations::
+
+   [INFO RSZ-0033] No hold violations found.
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 60.
+
+So the violations do not come from the added buffer. They lie where the
+delay chain of the clk_axis register tree stands, four BUFx4 cells and the
+ingress tap's driver within about one um of (103.3, 153.4) um, and the base's
+own route stage had ended with none. Sign-off's DRC of the base ran on a
+sample of windows, and its routing check passed. Whether the base already
+holds these spacing faults, which the router then sees afresh after the
+round's pin-access step, or the round's own steps cause them, was not traced:
+the attempt was stopped at the end of the session, before its sign-off run.
+The excerpt is ``runs/excerpts/eco12_top_1.txt``.
 
 3. Port skew at 833 ps
 ----------------------

@@ -17,14 +17,14 @@ The twelve-user derivative, built and signed off in this checkout (`runs/twelve_
 - Slice at 1.152 GHz: SIGNOFF PASS (flm12_slice_signoff_2).
 - Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps (flm12_slice_1200_signoff_1).
 - Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_2), with the clk_core port skew at 42.5 ps against 43.4 ps.
-- Top at 1.2 GHz: not signed off. Its clk_core port skew is 42.5 ps in the base against 41.65 ps at 833 ps, which the frozen clock tree keeps, so it stands in `signoff/pending` with its cause (`runs/eco12_top_1.rst`, section 3). The first ECO attempt added a hold buffer that left 64 routing violations; the round now repairs hold only below zero.
+- Top at 1.2 GHz: not signed off. Its clk_core port skew is 42.5 ps in the base against 41.65 ps at 833 ps, which the frozen clock tree keeps, so it stands in `signoff/pending` with its cause (`runs/eco12_top_1.rst`, section 3). Its ECO round left routing violations beside the clk_axis delay chain of the top's register tree: 64 after the first attempt, which added one hold buffer, and 60 in the first routing iteration of a second attempt that changed nothing, which was stopped at the end of the session (`runs/eco12_top_1.rst`).
 - Own checks of the base: four-state 28 passed, scan shift 9 and 29 passed, measure 15 and 25 passed, flat timing 28 passed (own12_checks_1, flat12_timing_1).
 
 The figures of this checkout's runs come from databases built with the flow scripts of commit d2eff7d, which later commits leave unchanged except for the derivative top's ECO hold margin (`flow/size.mk`). The eight-user figures in the first table are release_1's.
 
 Open:
 - Release 1.1: the fresh-clone `make signoff` of both sizes.
-- The twelve-user top at 1.2 GHz: the port-skew miss above, whose fix (the core chain's ends, or the south branch of the top's register tree) must go into the base, which then needs its sign-off again; and the second ECO attempt's sign-off run.
+- The twelve-user top at 1.2 GHz: the port-skew miss above, whose fix (the core chain's ends, or the south branch of the top's register tree) must go into the base, which then needs its sign-off again; the routing violations that the ECO round's detailed route finds beside the clk_axis delay chain, whose cause was not traced; and then the ECO round's sign-off run.
 - The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
 
@@ -60,7 +60,7 @@ The twelve-user derivative's figures are listed below, against the same targets.
 | User throughput | 1000 samples per kcycle per user | 1000 each (12,000 for 12 users) | 1000 each | bench workload |
 | Epoch latency | at most 30 cycles | 26 on every measured epoch | 26 | bench |
 | Cells, whole design | | 219,691 synthesized (4 x 52,698 + 8,899), 231,420 routed (4 x 55,248 + 10,428) | the same, 8 of them swapped in Vt in each slice | flm12_slice_route_2, flm12_top_route_2, eco12_slice_1 |
-| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top: first attempt 1 cell (0.01%), second attempt not complete | flm12_slice_1200_signoff_1, eco12_top_1 |
+| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top: first attempt 1 cell (0.01%), second attempt none, neither signed off | flm12_slice_1200_signoff_1, eco12_top_1 |
 | Slice outline | 3:2, 56% routed within one point; goal at most 14,200 um2 | 96.336 x 144.720 um (13,941.7 um2), 55.6% | the same | flm12_slice_route_2, `make USERS_PER_SLICE=3 measure` |
 | Top die | channels at most 10 um; goal at most 63,700 um2 | 210.762 x 297.000 um (62,596 um2), channels 7.128 um, spine 18.090 um | the same | flm12_top_route_2 |
 | SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.6%, top not measured | own12_checks_1 |
