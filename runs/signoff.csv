@@ -115,12 +115,12 @@ jishui_flm_1200,core_area_um2,43313.9
 jishui_flm_1200,die_area_um2,43409.5
 jishui_flm_1200,excepted_endpoints,716
 jishui_flm_1200,exceptions,32
-jishui_flm_1200,hold_slack_ns,0.007451
+jishui_flm_1200,hold_slack_ns,0.009481
 jishui_flm_1200,max_delays_ns,12.499
 jishui_flm_1200,period_ns,0.833
-jishui_flm_1200,power_mw,162.968
-jishui_flm_1200,setup_slack_ns,0.093236
+jishui_flm_1200,power_mw,162.969
+jishui_flm_1200,setup_slack_ns,0.093413
 jishui_flm_1200,synth_cells,6638
 jishui_flm_1200,timed_endpoints,9640
 jishui_flm_1200,user_samples_per_kcycle_each,1000
-jishui_flm_1200,wire_length_um,94442.3
+jishui_flm_1200,wire_length_um,94424.4
