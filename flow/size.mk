@@ -44,6 +44,14 @@ SLICE_SLEW_MARGIN := 10
 # The eight-user rows lie 63 um out and read 55 ps.
 TOP_TRUNK_REACH := 70
 
+# The top's core chain ends in the south of the 297 um spine, where the
+# register tree arrives late: its last register, which launches scan_out[8],
+# read 42.5 ps after the clk_core mean at SS (flm12_top_signoff_2), inside
+# the 43.4 ps that sign-off allows a port register at 868 ps but not the
+# 41.65 ps at 833 ps, and the ECO rounds keep the tree. That register gets a
+# tap of its own beside it, timed to the mean.
+TOP_SCAN_TAP_PORTS := scan_out[8]
+
 # The derivative top holds +4.1 ps at FF at 833 ps before its round, which
 # sign-off reads as +6.5 ps. The round's hold margin of 5 ps added one buffer
 # for it, and the incremental route then left 64 spacing violations beside

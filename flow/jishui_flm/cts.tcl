@@ -48,13 +48,27 @@ foreach inst [$block getInsts] {
 # the input registers are clocked a little ahead of the mean. The DAC
 # registers came out 46 ps after it and are tapped at the mean.
 set port_groups [dict create \
-    clk_axis [list ingress {s_axis_t*} $::env(TOP_PORT_ADVANCE)] \
-    clk_ring [list ring    {ring_in_*} $::env(TOP_PORT_ADVANCE)] \
-    clk_core [list dac     {dac_*}     0]]
-dict for {clock group} $port_groups {
-    lassign $group name ports advance
-    set port_registers($clock) [port_registers [get_ports $ports]]
-    foreach iterm $port_registers($clock) { $iterm disconnect }
+    ingress [list clk_axis {s_axis_t*} $::env(TOP_PORT_ADVANCE)] \
+    ring    [list clk_ring {ring_in_*} $::env(TOP_PORT_ADVANCE)] \
+    dac     [list clk_core {dac_*}     0]]
+
+# A scan port's end register is a port register in the functional mode too.
+# Each port that TOP_SCAN_TAP_PORTS names gets a tap of its own beside its
+# register, timed to the mean. On the twelve-user die the core chain ends in
+# the south of the 297 um spine, where the register tree arrives 42 to 45 ps
+# after its mean; one tap shared by both ends of the chain stood between two
+# registers far apart and made the end later still.
+set index 0
+foreach port $::env(TOP_SCAN_TAP_PORTS) {
+    dict set port_groups scan$index [list clk_core [list $port] 0]
+    incr index
+}
+
+dict for {name group} $port_groups {
+    lassign $group clock ports advance
+    set port_registers($name) [port_registers [get_ports $ports]]
+    if {![llength $port_registers($name)]} { error "no port registers behind $ports" }
+    foreach iterm $port_registers($name) { $iterm disconnect }
 }
 
 # -----------------------------------------------------------------------------
@@ -157,10 +171,11 @@ foreach clock {clk_core clk_axis} {
 # domain, through a driver there and a tap at their mouth. The driver then
 # moves up the balance's chain and delay stages go ahead of the tap, until
 # the registers switch the advance ahead of the tree.
-dict for {clock group} $port_groups {
+dict for {name group} $port_groups {
+    set clock [lindex $group 0]
     set feed [$register_root($clock) getNet]
-    lassign [centre $port_registers($clock)] x y
-    set port_tap($clock) [hang_tap ${clock}_[lindex $group 0]_tap $feed $port_registers($clock) \
+    lassign [centre $port_registers($name)] x y
+    set port_tap($name) [hang_tap ${clock}_${name}_tap $feed $port_registers($name) \
         BUFx16f_ASAP7_75t_SL [expr {$x / $dbu}] [expr {$y / $dbu}] 1]
 }
 refresh_timing
@@ -168,13 +183,14 @@ refresh_timing
 # A driver fed higher up the chain sees a slower edge, so the slew is
 # repaired again and the taps timed once more
 for {set pass 0} {$pass < 2} {incr pass} {
-    dict for {clock group} $port_groups {
+    dict for {name group} $port_groups {
+        lassign $group clock ports advance
         set registers [register_mean $clock 1]
-        set target [expr {$registers - [lindex $group 2]}]
-        set moved [advance_tap $port_tap($clock) $target]
-        set stages [time_tap $port_tap($clock) $target BUFx4_ASAP7_75t_SL]
+        set target [expr {$registers - $advance}]
+        set moved [advance_tap $port_tap($name) $target]
+        set stages [time_tap $port_tap($name) $target BUFx4_ASAP7_75t_SL]
         puts [format "Tap %-22s %6.1f ps, %s tree %6.1f ps, fed %d chain stages up, %d delay stages" \
-            [$port_tap($clock) getName] [tap_mean $port_tap($clock)] $clock $registers $moved $stages]
+            [$port_tap($name) getName] [tap_mean $port_tap($name)] $clock $registers $moved $stages]
     }
     set repeaters [repair_clock_slew $::clock_ports BUFx12f_ASAP7_75t_SL $::clock_slew_limit]
     puts "Clock slew repairs: $repeaters"
