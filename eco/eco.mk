@@ -177,6 +177,10 @@ ECO_TOP_ROUNDS  ?= 1
 ECO_TOP_SETUP_MARGIN ?= 25
 ECO_TOP_HOLD_MARGIN  ?= 5
 
+# 1: the clock nets' non-default rule is taken off before the round's
+# detailed route (see size.mk)
+ECO_TOP_CLEAR_NDR ?= 0
+
 eco_top_sdc = $(if $(filter func,$(1)),$(ECO_TOP_SDC),$(TOP_FLOW)/$(1).sdc)
 
 ECO_TOP_SPEFS := $(foreach corner,$(TOP_VIEW_CORNERS),$(ECO_TOP)/final_$(corner).spef)
@@ -200,7 +204,7 @@ $$(eval $$(call stamp,$(ECO_TOP)/round_$(1).sum, \
     $(ECO_TOP)/$(call eco_previous,$(1),$(ECO_TOP_ROUNDS)).odb $(call eco_script,$(TOP_CONFIG),$(TOP),$(1)) eco/round.tcl \
     $(ECO_TOP_SDC) $(TOP_COMMON) $(ECO_TOP_SLICE_MODELS), \
     $(TOP_CORNERS) $(ECO_TOP_SETUP_MARGIN) $(ECO_TOP_HOLD_MARGIN) $(ECO_CELL_SHARE) $(ECO_SLVT_SHARE) \
-    $(TOP_LAYER_ADJUSTMENT)))
+    $(TOP_LAYER_ADJUSTMENT)$(if $(filter 1,$(ECO_TOP_CLEAR_NDR)), clear_ndr)))
 
 $(ECO_TOP)/round_$(1).odb: $(ECO_TOP)/round_$(1).sum | $(LIBS_SS) $(LIBS_FF)
 	$$(call eco_run,$(ECO_TOP),round_$(1),env IN=$(ECO_TOP)/$(call eco_previous,$(1),$(ECO_TOP_ROUNDS)).odb \
@@ -209,7 +213,8 @@ $(ECO_TOP)/round_$(1).odb: $(ECO_TOP)/round_$(1).sum | $(LIBS_SS) $(LIBS_FF)
 	    OUT=$$@.tmp.odb SPEF_OUT_SS=$(ECO_TOP)/round_$(1)_slow.spef.tmp \
 	    SPEF_OUT_FF=$(ECO_TOP)/round_$(1)_fast.spef.tmp CORNERS="$(TOP_CORNERS)" \
 	    TOP_SDC=$(ECO_TOP_SDC) $(ECO_TOP_ENV) ECO_SETUP_MARGIN=$(ECO_TOP_SETUP_MARGIN) \
-	    ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) $(ECO_OPENROAD) $(call eco_script,$(TOP_CONFIG),$(TOP),$(1)))
+	    ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_CLEAR_NDR=$(ECO_TOP_CLEAR_NDR) \
+	    $(ECO_OPENROAD) $(call eco_script,$(TOP_CONFIG),$(TOP),$(1)))
 	@for corner in slow fast; do mv $(ECO_TOP)/round_$(1)_$$$$corner.spef.tmp $(ECO_TOP)/round_$(1)_$$$$corner.spef; done
 	@mv $$@.tmp.odb $$@
 endef

@@ -217,6 +217,17 @@ proc detailed_route_with_retry {attempts args} {
     error "detailed route failed $attempts times"
 }
 
+# The router's own count of what it left: its report must exist and list no
+# violation, or the round stops
+proc require_clean_route {report} {
+    if {![file exists $report]} { error "no detailed route report $report" }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    if {$count} { error "detailed route left $count violations ($report)" }
+    puts "Detailed route left no violations ($report)"
+}
+
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------

@@ -52,12 +52,14 @@ TOP_TRUNK_REACH := 70
 # tap of its own beside it, timed to the mean.
 TOP_SCAN_TAP_PORTS := scan_out[8]
 
-# The derivative top holds +4.1 ps at FF at 833 ps before its round, which
-# sign-off reads as +6.5 ps. The round's hold margin of 5 ps added one buffer
-# for it, and the incremental route then left 64 spacing violations beside
-# the clock delay chain (eco12_top_1), so the top's round repairs hold only
-# below zero.
-ECO_TOP_HOLD_MARGIN := 0
+# The clock nets of the tree's root, delay chains and repeaters carry the
+# tree's non-default rule of double spacing. Its own route stage ends clean,
+# but a detailed route of the routed derivative top read afresh, with no
+# edit at all, holds that spacing against the rails and the pins of the
+# chains' own cells at 60 places on 20 such nets, and its iterations do not
+# clear them (eco12_top_1). With the rule taken off the same wires, the
+# router's check finds none. The top's round takes it off before its route.
+ECO_TOP_CLEAR_NDR := 1
 
 # Slice power in the top's own drop estimate, as the derivative slice drew in
 # its sign-off run (51.8 mW, flm12_slice_signoff_2)

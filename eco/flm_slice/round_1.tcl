@@ -66,10 +66,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/round_1_co
 # Detailed route and fill
 # -----------------------------------------------------------------------------
 
+file delete -force $::env(REPORTS)/round_1_drc.rpt
 detailed_route_with_retry 3 \
     -output_drc $::env(REPORTS)/round_1_drc.rpt \
     -drc_report_iter_step 10 \
     -verbose 1
+require_clean_route $::env(REPORTS)/round_1_drc.rpt
 
 if {[check_antennas -report_file $::env(REPORTS)/round_1_antenna.rpt]} {
     error "antenna violations after detailed route"
