@@ -307,3 +307,19 @@ eco-slice: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.gds
 eco-views: eco-slice $(ECO_SLICE)/$(SLICE).lef $(ECO_SLICE_LIBS) $(ECO_SLICE_FINAL_REPORTS)
 eco-top: eco-views $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds $(ECO_TOP_FINAL_REPORTS) $(ECO_TOP)/$(TOP).lef \
     $(ECO_TOP_LIBS)
+
+# -----------------------------------------------------------------------------
+# Route probe
+# -----------------------------------------------------------------------------
+
+# Detailed route of a routed top with no edit, with or without the clock
+# nets' non-default rule (eco/route_probe.tcl)
+PROBE_CLEAR_NDR ?= 0
+
+.PHONY: route-probe
+route-probe: | $(LIBS_SS)
+	@test -n "$(PROBE_IN)" -a -n "$(PROBE_OUT)" || { echo "route-probe needs PROBE_IN and PROBE_OUT"; exit 1; }
+	@mkdir -p $(PROBE_OUT)
+	env IN=$(PROBE_IN) OUT=$(PROBE_OUT) CLEAR_NDR=$(PROBE_CLEAR_NDR) CORNERS=SS \
+	    $(ECO_OPENROAD) eco/route_probe.tcl > $(PROBE_OUT)/route_probe.log 2>&1
+	@grep "Number of violations" $(PROBE_OUT)/route_probe.log

@@ -19,6 +19,23 @@ write_round_report round_1_start $::env(REPORTS)
 # Routing settings of the route stage
 # -----------------------------------------------------------------------------
 
+# Where ECO_CLEAR_NDR is 1, the clock nets' non-default rule (double
+# spacing) is taken off first. Read afresh, the routed derivative top holds
+# it against the rails and the pins of the tree's own cells at 60 to 68
+# places, which the router cannot clear, while the same wires pass its
+# default rules. The router reads each net's rule when pin access starts, so
+# the rule comes off before that.
+if {$::env(ECO_CLEAR_NDR)} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "Non-default rule taken off $cleared nets"
+}
+
 remove_fillers
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_LAYER_ADJUSTMENT)
 pin_access
@@ -67,21 +84,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/round_1_co
 # -----------------------------------------------------------------------------
 # Detailed route and fill
 # -----------------------------------------------------------------------------
-
-# Where ECO_CLEAR_NDR is 1, the clock nets' non-default rule (double
-# spacing) is taken off first: read afresh, the routed derivative top holds
-# it against the rails and the pins of the tree's own cells at 60 places,
-# which the router cannot clear, while the same wires pass its default rules
-if {$::env(ECO_CLEAR_NDR)} {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr cleared
-        }
-    }
-    puts "Non-default rule taken off $cleared nets"
-}
 
 file delete -force $::env(REPORTS)/round_1_drc.rpt
 detailed_route_with_retry 3 \
