@@ -38,17 +38,25 @@ SIZES := 2 3
 # $(call both_sizes,TARGET)
 both_sizes = \
 	mkdir -p $(BUILD); status=0; \
+	$(MAKE) --no-print-directory shared-files || exit 1; \
+	rm -f $(BUILD)/$(1).failed; \
 	for size in $(SIZES); do \
 	    { $(MAKE) --no-print-directory USERS_PER_SLICE=$$size $(1) > $(BUILD)/$(1)_users$$size.log 2>&1 \
 	      || echo $$size >> $(BUILD)/$(1).failed; } & \
 	done; \
-	rm -f $(BUILD)/$(1).failed; wait; \
+	wait; \
 	for size in $(SIZES); do echo "== make USERS_PER_SLICE=$$size $(1)"; cat $(BUILD)/$(1)_users$$size.log; done; \
 	test ! -s $(BUILD)/$(1).failed || { echo "$(1) failed at USERS_PER_SLICE=$$(cat $(BUILD)/$(1).failed | tr '\n' ' ')"; status=1; }; \
 	exit $$status
 
 all:
 	@$(call both_sizes,handoff)
+
+# Files that both sizes read from one place, made before the two builds
+# start: two makes unpacking the same Liberty file at once collide on its
+# temporary copy
+.PHONY: shared-files
+shared-files: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 
 synth: slice-synth $(TOP_SYNTH)
 
