@@ -166,3 +166,57 @@ route's figures, and sign-off's netlist and parasitics written from it are
 identical to those of flm12_top_signoff_2, so that run stands for the
 committed scripts. The margin of 0.9 ps on the port skew is the derivative
 top's narrowest figure: at 833 ps the limit falls to 41.65 ps.
+
+8. Top: flm12_top_route_4
+-------------------------
+
+The core chain's last register, ``seg_wr_data[111]``, launches scan_out[8]
+and lies at (96.8, 10.0) um, 10 um above the south edge. The register tree
+reaches it through six buffers and 130 um of wire from its root at mid-height
+(``clkbuf_0_clk_core`` at y = 145.5 um, then ``clkbuf_1_0_0``,
+``clkbuf_3_0_0``, ``wire2125`` at y = 94.0, ``clock_repeater2130`` at
+y = 59.4 and a leaf at y = 13.5), so it sat 42.5 ps after the clk_core mean
+(flm12_top_signoff_2). The chain's first register lies near mid-height and
+was not late. With ``TOP_SCAN_TAP_PORTS = scan_out[8]``, the end register of
+each named port gets a tap of its own beside it, fed through a driver at the
+tree's root net and timed to the mean, as the DAC registers are; one tap
+shared by both ends of the chain (flm12_top_route_3) had stood between two
+registers far apart. Run from the tree stage (commit d736079), the tap came
+to 9 ps before the mean at placement::
+
+   Tap clk_core_scan0_tap      329.2 ps, clk_core tree  338.5 ps, fed 0 chain stages up, 0 delay stages
+
+The eight-user tree stage, run with the changed script, gave the same
+``cts.odb`` as before (md5 f96cb4cd), since it names no such port.
+
+The route finished with no overflow and no violation, in 33 minutes at four
+threads. The flow's report (``runs/excerpts/flm12_top_route_4.rpt``) reads
++128.7 ps of setup at SS and +4.2 ps of hold at FF, and every clk_core port
+register within 31.9 ps of the mean at SS::
+
+   func        slow     clk_core  port registers within  -31.9 ps of the mean (u_sync_rst_core_core.meta$_DFF_P_/CLK)
+
+Sign-off passed it (flm12_top_signoff_3, ``runs/excerpts/flm12_top_signoff_3.txt``),
+with the clk_core port skew at 29.1 ps, under 41.65 ps at 833 ps as well::
+
+   port_skew/func/SS/clk_core | 0.029131 ns (at most 0.0434), u_epoch.strobe_sample$_DFF_P_/CLK at 0.2799, mean 0.3091; 0 of 36 port registers over
+   slew/func/TT | 58.938 ps (at most 60), u_sum_tree.saturated_i[11]$_SDFF_PN1_/CLK; 0 of 2510 pins over
+   SIGNOFF PASS jishui_flm12: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================== ==================== ====================
+Figure                          flm12_top_signoff_2  flm12_top_signoff_3
+=============================== ==================== ====================
+setup, func, SS                 +119.3 ps            +128.7 ps
+hold, func, FF                  +6.5 ps              +4.2 ps
+clk_core port skew, SS          42.5 ps              29.1 ps
+clock-pin slew, TT              55.8 ps              58.9 ps
+clock skew                      84.2 ps              75.9 ps
+static drop                     0.61%                0.61%
+whole block power               230.5 mW             230.5 mW
+placed cells                    10,428               10,451
+wire                            130,612 um           130,800 um
+=============================== ==================== ====================
+
+The clock-pin slew of 58.9 ps at TT, on a sum-tree register, is now the
+top's narrowest figure, 1.1 ps inside the 60 ps bar; the flow's own report
+flags every clock pin over 60 ps at SS, and none at TT.
