@@ -218,5 +218,7 @@ wire                            130,612 um           130,800 um
 =============================== ==================== ====================
 
 The clock-pin slew of 58.9 ps at TT, on a sum-tree register, is now the
-top's narrowest figure, 1.1 ps inside the 60 ps bar; the flow's own report
-flags every clock pin over 60 ps at SS, and none at TT.
+top's narrowest figure, 1.1 ps inside the 60 ps bar. The flow's own report
+lists every clock-network pin over 60 ps: at TT these are five buffer inputs
+(the ingress tap's delay stage at 78.4 ps and four leaf buffers), and no
+register or SRAM clock pin.
