@@ -1399,8 +1399,8 @@ about 56,000 placed cells, and a slice round may then change about 1,680. The
 three-user slice of run slice_route_3 held 55,451. By the same ratio at the
 top (7,725 from 6,644), the derivative top should hold about 10,300 and a top
 round may change about 310. The routed slice holds 55,248 placed cells and
-the routed top 10,428 (runs flm12_slice_route_2 and flm12_top_route_2), so a
-round may add or move 1,657 cells in the slice and 312 at the top.
+the routed top 10,451 (runs flm12_slice_route_2 and flm12_top_route_4), so a
+round may add or move 1,657 cells in the slice and 313 at the top.
 
 The 1.2 GHz slice keeps the base outline, and ``make measure-1200`` holds it
 to the base band of 55 to 57% (``SLICE_ROUTED_BAND``). The derivative's base
@@ -1422,7 +1422,7 @@ marked where it is given. The routed slices replaced the growth g (5%) and the
 routed utilization (55.5%, run slice_route_5), and the derivative's routed
 slice and top replaced its utilization (55.6%), die (210.762 um by
 297.000 um) and placed cells (runs flm12_slice_route_2 and
-flm12_top_route_2).
+flm12_top_route_4).
 
 ====================================================================== ==========================
 Figure                                                                 Source

@@ -143,8 +143,8 @@ max    = 0.8334
 # Added and moved cells as a share of the frozen base's placed cells, which
 # are the final layout's less the added and plus the removed ones. Placed
 # cells are the standard cells with the scan flip-flops, clock tree, port and
-# hold buffers, and no taps, fill, SRAMs or slices (10,428 in the base, so at
-# most 312 cells).
+# hold buffers, and no taps, fill, SRAMs or slices (10,451 in the base, so at
+# most 313 cells).
 [[goal]]
 figure = "cells_added_moved_pct"
 value  = "100 * (cells_added + cells_moved) / (placed_cells - cells_added + cells_removed)"
