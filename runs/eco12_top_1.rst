@@ -164,3 +164,19 @@ ended at +93.7 ps of setup at SS and +5.1 ps of hold at FF::
    Slack at ff   setup    269.5 ps, hold      5.1 ps
 
 The excerpt is ``runs/excerpts/eco12_top_1_attempt4.txt``.
+
+Sign-off of the round (run flm12_top_1200_signoff_1, without ``--record``,
+``runs/excerpts/flm12_top_1200_signoff_1.txt``) passed every check but the
+record, which failed since ``runs/signoff.csv`` had no row for this
+configuration yet; the release run writes it. It read +93.7 ps of setup at
+SS and +7.2 ps of hold at FF at 833 ps, 0.019% of the cells added or moved,
+the frozen ports, logic, pins, outline and clock tree unchanged, and the
+clk_core port skew at 29.1 ps against 41.65 ps::
+
+   port_skew/func/SS/clk_core | 0.029124 ns (at most 0.04165), u_epoch.strobe_sample$_DFF_P_/CLK at 0.28, mean 0.3091; 0 of 36 port registers over
+   SIGNOFF FAIL jishui_flm12_1200 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Flat timing of the derivative top with its four 1.2 GHz slices at 833 ps
+(``make USERS_PER_SLICE=3 flat-timing-1200``, run flat12_timing_1200_1)
+passed all 28 checks, with +25.6 ps of setup at SS and +7.2 ps of hold at FF
+in both modes.
