@@ -46,6 +46,8 @@ eco12_slice_1       ECO, 833 ps      +25.6     0         +8.9   0        0     5
 flm12_top_route_1   GDS and views    +122.0    0         -2.7   0        0     10,472       1,654
 flm12_top_route_2   GDS and views    +119.3    0         +4.1   0        0     10,428       1,652
 flm12_top_route_3   GDS and views    +101.1    0         +6.6   0        0     10,511       1,659
+flm12_top_route_4   GDS and views    +128.7    0         +4.2   0        0     10,451       1,654
+eco12_top_1         ECO, 833 ps      +93.7     0         +5.1   0        0     10,453       1,655
 =================== ================ ========= ========= ====== ======== ===== ============ ================
 
 Records:
@@ -82,10 +84,17 @@ Records:
   flm12_slice_signoff_1) and flm12_slice_route_2 (SIGNOFF PASS in
   flm12_slice_signoff_2), and the tops flm12_top_route_1 (unreadable netlist
   and trunk slew, flm12_top_signoff_1), flm12_top_route_2 (SIGNOFF PASS in
-  flm12_top_signoff_2) and flm12_top_route_3 (a scan tap that made the chain
-  end later, withdrawn). Its runs are made with ``make USERS_PER_SLICE=3``.
+  flm12_top_signoff_2), flm12_top_route_3 (a scan tap that made the chain
+  end later, withdrawn) and flm12_top_route_4 (a tap of its own for the
+  register behind scan_out[8], SIGNOFF PASS in flm12_top_signoff_3). Its
+  runs are made with ``make USERS_PER_SLICE=3``.
 - :doc:`eco12_slice_1` covers the derivative slice's 1.2 GHz round and its
   sign-off run flm12_slice_1200_signoff_1 (SIGNOFF PASS).
+- :doc:`eco12_top_1` covers the derivative top's 1.2 GHz round in four
+  attempts: the spacing faults that the router holds on the clock nets'
+  non-default rule, their cause (route_probe_1 and route_probe_2), and the
+  fourth attempt on flm12_top_route_4 with its sign-off run
+  flm12_top_1200_signoff_1 and flat12_timing_1200_1.
 - :doc:`repeatability` covers the search for the top's first differing stage,
   its cause and fix, and the slice route stage's database order.
 
