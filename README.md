@@ -12,21 +12,21 @@ Release 1.0 is commit 26bc003, the eight-user design in both revisions. A `make 
 
 The eight-user design is unchanged in function and size. Its synthesized netlists are byte-identical to release 1.0's, and so are the rebuilt slice views of both revisions (netlist, DEF, LEF, Liberty, parasitics); the slice's `.odb` files repeat in content but not in the order of internal lists (`runs/repeatability.rst`). Its top changed: the tree stage now sorts tap sinks by name, so that the top rebuilds exactly (it did not before), and clock-slew repeaters' nets have names of their own. The rebuilt eight-user top was signed off again in this checkout (top_signoff_6 at 868 ps: SIGNOFF PASS, setup +126.8 ps, hold +9.5 ps; top_1200_signoff_3 at 833 ps: SIGNOFF PASS, +93.4 ps, +9.5 ps; the slice configurations again in slice_signoff_6 and slice_1200_signoff_3, SIGNOFF PASS; own checks all pass in own_checks_3).
 
-The twelve-user derivative, built and signed off in this checkout (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`):
+The twelve-user derivative, built and signed off in this checkout (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`, `runs/eco12_top_1.rst`):
 
 - Slice at 1.152 GHz: SIGNOFF PASS (flm12_slice_signoff_2).
 - Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps (flm12_slice_1200_signoff_1).
-- Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_2), with the clk_core port skew at 42.5 ps against 43.4 ps.
-- Top at 1.2 GHz: not signed off. Its clk_core port skew is 42.5 ps in the base against 41.65 ps at 833 ps, which the frozen clock tree keeps, so it stands in `signoff/pending` with its cause (`runs/eco12_top_1.rst`, section 3). Its ECO round left routing violations beside the clk_axis delay chain of the top's register tree: 64 after the first attempt, which added one hold buffer, and 60 in the first routing iteration of a second attempt that changed nothing, which was stopped at the end of the session (`runs/eco12_top_1.rst`).
-- Own checks of the base: four-state 28 passed, scan shift 9 and 29 passed, measure 15 and 25 passed, flat timing 28 passed (own12_checks_1, flat12_timing_1).
+- Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_3, on flm12_top_route_4). The register behind scan_out[8], at the south end of the register tree, now has a clock tap of its own; the clk_core port skew fell from 42.5 ps to 29.1 ps, under the 41.65 ps bar at 833 ps.
+- Top at 1.2 GHz: one ECO round of two hold buffers (0.02%). Its sign-off run (flm12_top_1200_signoff_1) passed every check but the record, which had no row for the configuration yet. The round's detailed route had held 60 spacing faults on the clock nets' non-default rule, which the router reads afresh on a routed database; the round now takes that rule off the clock nets first, and its route ends clean (`runs/eco12_top_1.rst`, sections 4 and 5).
+- Own checks: flat timing 28 passed at 868 ps (+41.5 ps, +4.2 ps, flat12_timing_2) and at 833 ps (+25.6 ps, +7.2 ps, flat12_timing_1200_1) on the new top; four-state, scan shift and measure of the base passed on the earlier top (own12_checks_1), and measure and scan shift at 1.2 GHz passed on the new one.
 
-The figures of this checkout's runs come from databases built with the flow scripts of commit d2eff7d, which later commits leave unchanged except for the derivative top's ECO hold margin (`flow/size.mk`). The eight-user figures in the first table are release_1's.
+The derivative's figures come from databases built with the flow scripts of commit 56106ac (the slices' from d2eff7d's, which later commits leave unchanged in effect). The eight-user figures in the first table are release_1's.
 
 Open:
-- Release 1.1: the fresh-clone `make signoff` of both sizes.
-- The twelve-user top at 1.2 GHz: the port-skew miss above, whose fix (the core chain's ends, or the south branch of the top's register tree) must go into the base, which then needs its sign-off again; the routing violations that the ECO round's detailed route finds beside the clk_axis delay chain, whose cause was not traced; and then the ECO round's sign-off run.
+- Release 1.1: the fresh-clone `make signoff` of both sizes is running (run release_2, commit a35ae37). A first try at 56106ac stopped in its first second: both sizes unpacked the same Liberty file at once; `make` and `make signoff` now unpack the shared files first.
 - The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
+- The derivative top's clock-pin slew is 58.9 ps at TT against 60 ps (flm12_top_signoff_3), its narrowest margin.
 
 ## Targets and results
 
@@ -54,20 +54,20 @@ The twelve-user derivative's figures are listed below, against the same targets.
 
 | Target | Specification | Base, 1.152 GHz | Final, 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +41.5 ps, hold +9.1 ps; top +119.3 ps, +6.5 ps | slice setup +25.6 ps, hold +8.9 ps; top not signed off (flow, before its round: +84.3 ps, +4.1 ps) | flm12_slice_signoff_2, flm12_top_signoff_2, flm12_slice_1200_signoff_1, eco12_top_1 |
-| Flat timing, block with its four slices | both modes, SS and FF | setup +41.5 ps, hold +6.5 ps | not run | flat12_timing_1, flat12_timing_1200_1 |
+| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +41.5 ps, hold +9.1 ps; top +128.7 ps, +4.2 ps | slice setup +25.6 ps, hold +8.9 ps; top +93.7 ps, +7.2 ps (all checks but the record) | flm12_slice_signoff_2, flm12_top_signoff_3, flm12_slice_1200_signoff_1, flm12_top_1200_signoff_1 |
+| Flat timing, block with its four slices | both modes, SS and FF | setup +41.5 ps, hold +4.2 ps | setup +25.6 ps, hold +7.2 ps | flat12_timing_2, flat12_timing_1200_1 |
 | DAC throughput | 1000 samples per kcycle | 1000 | 1000 | bench workload |
 | User throughput | 1000 samples per kcycle per user | 1000 each (12,000 for 12 users) | 1000 each | bench workload |
 | Epoch latency | at most 30 cycles | 26 on every measured epoch | 26 | bench |
-| Cells, whole design | | 219,691 synthesized (4 x 52,698 + 8,899), 231,420 routed (4 x 55,248 + 10,428) | the same, 8 of them swapped in Vt in each slice | flm12_slice_route_2, flm12_top_route_2, eco12_slice_1 |
-| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top: first attempt 1 cell (0.01%), second attempt none, neither signed off | flm12_slice_1200_signoff_1, eco12_top_1 |
+| Cells, whole design | | 219,691 synthesized (4 x 52,698 + 8,899), 231,443 routed (4 x 55,248 + 10,451) | the same with 2 hold buffers at the top, and 8 cells swapped in Vt in each slice | flm12_slice_route_2, flm12_top_route_4, eco12_slice_1, eco12_top_1 |
+| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top 0.02% (2 hold buffers) | flm12_slice_1200_signoff_1, flm12_top_1200_signoff_1 |
 | Slice outline | 3:2, 56% routed within one point; goal at most 14,200 um2 | 96.336 x 144.720 um (13,941.7 um2), 55.6% | the same | flm12_slice_route_2, `make USERS_PER_SLICE=3 measure` |
-| Top die | channels at most 10 um; goal at most 63,700 um2 | 210.762 x 297.000 um (62,596 um2), channels 7.128 um, spine 18.090 um | the same | flm12_top_route_2 |
-| SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.6%, top not measured | own12_checks_1 |
-| Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.43%, top not run | sign-off runs above (estimates) |
-| Clock-pin slew | 60 ps at TT | slice 26.2 ps, top 55.8 ps | slice 26.2 ps, top not run | sign-off runs above |
-| Port skew, top clk_core | 5% of the period | 42.5 ps (limit 43.4 ps) | 42.5 ps against 41.65 ps, open (`signoff/pending`) | sign-off runs above |
-| Power (workload, TT) | | slice 51.8 mW, whole block 230.5 mW | slice 53.3 mW, top not run | sign-off runs above (estimates) |
+| Top die | channels at most 10 um; goal at most 63,700 um2 | 210.762 x 297.000 um (62,596 um2), channels 7.128 um, spine 18.090 um | the same | flm12_top_route_4 |
+| SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.6%, top 1.5% | own12_checks_1, `make USERS_PER_SLICE=3 measure-1200` |
+| Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.43%, top 0.62% | sign-off runs above (estimates) |
+| Clock-pin slew | 60 ps at TT | slice 26.2 ps, top 58.9 ps | slice 26.2 ps, top 58.9 ps | sign-off runs above |
+| Port skew, top clk_core | 5% of the period | 29.1 ps (limit 43.4 ps) | 29.1 ps (limit 41.65 ps) | sign-off runs above |
+| Power (workload, TT) | | slice 51.8 mW, whole block 230.5 mW | slice 53.3 mW, whole block 237.1 mW | sign-off runs above (estimates) |
 
 The plan's size rests on the users per slice: two users per slice come to 148,184 synthesized cells, three to 219,691 and four to 292,862, so two is nearest the planned 128,000 (`runs/two_users.rst`). No unit was reduced.
 
