@@ -295,8 +295,7 @@ placed cells added or moved.
 Both revisions are signed off at both levels. A ``make signoff`` from a
 fresh clone of the release commit (run release_1, recorded in
 ``runs/release.rst``) gave SIGNOFF PASS for all four configurations, and the
-project's own checks passed. ``signoff/pending`` lists only the twelve-user
-top at 1.2 GHz (Section 12). The lane clock
+project's own checks passed. ``signoff/pending`` lists no open item. The lane clock
 gate of a disabled user cannot be observed from the ports, so no test shows
 that its clock stops (Jishui-FLM Design Review, row M1).
 
@@ -333,12 +332,12 @@ routed databases, are listed below.
 ====================================== ======================== ===================
 Item                                   Size                     Run
 ====================================== ======================== ===================
-die                                    210.762 um x 297.000 um  flm12_top_route_2
-spine                                  18.090 um wide           flm12_top_route_2
-west and east channels                 7.128 um wide            flm12_top_route_2
+die                                    210.762 um x 297.000 um  flm12_top_route_4
+spine                                  18.090 um wide           flm12_top_route_4
+west and east channels                 7.128 um wide            flm12_top_route_4
 slice, long edge vertical in R0        96.336 um x 144.720 um   flm12_slice_route_2
 slice cells                            55,248                   flm12_slice_route_2
-top cells, slices excluded             10,428                   flm12_top_route_2
+top cells, slices excluded             10,451                   flm12_top_route_4
 ====================================== ======================== ===================
 
 The slice's three SRAMs stand in one column on its west edge, and its 300
@@ -356,14 +355,19 @@ Figure                 Base     1.2 GHz        Runs
 slice power            51.8 mW  53.3 mW        flm12_slice_signoff_2,
                                                flm12_slice_1200_signoff_1
 slice drop, worst rail 0.41%    0.43%          the same
-top drop, worst rail   0.61%    not run        flm12_top_signoff_2
-whole block power      230.5 mW not run        the same
+top drop, worst rail   0.61%    0.62%          flm12_top_signoff_3,
+                                               flm12_top_1200_signoff_1
+whole block power      230.5 mW 237.1 mW       the same
 ====================== ======== ============== ==========================================
 
 The derivative slice's 1.2 GHz revision took one ECO round of 8 Vt swaps
-(``runs/eco12_slice_1.rst``). The derivative top at 1.2 GHz is not signed
-off: the base's clk_core port register at the end of the top core chain sits
-42.5 ps from the mean, which meets the 43.4 ps bar at 868 ps but not the
-41.65 ps bar at 833 ps, and the ECO keeps the clock tree
-(``runs/eco12_top_1.rst``). Its 1.2 GHz views are built by ``make`` but are
-not hand-off quality until that is fixed in the base.
+(``runs/eco12_slice_1.rst``), and the top's one round of two hold buffers
+(``runs/eco12_top_1.rst``). The register that launches the top's
+``scan_out[8]`` has a clock tap of its own beside it, timed to the clk_core
+mean, since the register tree reaches the south end of the 297 um spine late;
+the clk_core port registers lie within 29.1 ps of the mean at SS, under the
+41.65 ps bar at 833 ps. The top's round takes the tree's non-default rule off
+the clock nets before its detailed route, which otherwise holds that rule's
+double spacing against wires that it routed itself
+(``runs/eco12_top_1.rst``, section 4); the routed 1.2 GHz top's clock nets
+therefore carry no non-default rule in the database.
