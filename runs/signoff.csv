@@ -91,20 +91,39 @@ jishui_flm12,bench_cycles,10908
 jishui_flm12,bench_dac_samples_per_kcycle,1000
 jishui_flm12,bench_user_samples_per_kcycle,12000
 jishui_flm12,bench_users,12
-jishui_flm12,cell_area_um2,1651.87
+jishui_flm12,cell_area_um2,1654.35
 jishui_flm12,core_area_um2,62482.5
 jishui_flm12,die_area_um2,62596.3
 jishui_flm12,excepted_endpoints,1020
 jishui_flm12,exceptions,32
-jishui_flm12,hold_slack_ns,0.006485
+jishui_flm12,hold_slack_ns,0.004211
 jishui_flm12,max_delays_ns,12.534
 jishui_flm12,period_ns,0.868
-jishui_flm12,power_mw,230.474
-jishui_flm12,setup_slack_ns,0.119277
+jishui_flm12,power_mw,230.54
+jishui_flm12,setup_slack_ns,0.128725
 jishui_flm12,synth_cells,8893
 jishui_flm12,timed_endpoints,12084
 jishui_flm12,user_samples_per_kcycle_each,1000
-jishui_flm12,wire_length_um,130612
+jishui_flm12,wire_length_um,130800
+jishui_flm12_1200,bench_cycles,10932
+jishui_flm12_1200,bench_dac_samples_per_kcycle,1000
+jishui_flm12_1200,bench_user_samples_per_kcycle,12000
+jishui_flm12_1200,bench_users,12
+jishui_flm12_1200,cell_area_um2,1654.49
+jishui_flm12_1200,cells_added_moved_pct,0.0191369
+jishui_flm12_1200,core_area_um2,62482.5
+jishui_flm12_1200,die_area_um2,62596.3
+jishui_flm12_1200,excepted_endpoints,1020
+jishui_flm12_1200,exceptions,32
+jishui_flm12_1200,hold_slack_ns,0.007161
+jishui_flm12_1200,max_delays_ns,12.499
+jishui_flm12_1200,period_ns,0.833
+jishui_flm12_1200,power_mw,237.07
+jishui_flm12_1200,setup_slack_ns,0.093725
+jishui_flm12_1200,synth_cells,8893
+jishui_flm12_1200,timed_endpoints,12084
+jishui_flm12_1200,user_samples_per_kcycle_each,1000
+jishui_flm12_1200,wire_length_um,130802
 jishui_flm_1200,bench_cycles,10824
 jishui_flm_1200,bench_dac_samples_per_kcycle,1000
 jishui_flm_1200,bench_user_samples_per_kcycle,8000
