@@ -293,9 +293,13 @@ Its own goals are a period of at most 0.8334 ns and at most 3% of the base's
 placed cells added or moved.
 
 Both revisions are signed off at both levels. A ``make signoff`` from a
-fresh clone of the release commit (run release_1, recorded in
-``runs/release.rst``) gave SIGNOFF PASS for all four configurations, and the
-project's own checks passed. ``signoff/pending`` lists no open item. The lane clock
+fresh clone of release 1.0 (run release_1, recorded in ``runs/release.rst``)
+gave SIGNOFF PASS for all four configurations, and the project's own checks
+passed. The ``make signoff`` of release 1.1 (commit a35ae37, run release_2)
+builds both sizes side by side and gave SIGNOFF PASS for all eight
+configurations, with every own check of both sizes passing; its eight-user
+top reads +126.8 ps and +9.5 ps at 868 ps and +93.4 ps and +9.5 ps at
+833 ps, the figures of the top rebuilt with the tree stage's fixed tap order. ``signoff/pending`` lists no open item. The lane clock
 gate of a disabled user cannot be observed from the ports, so no test shows
 that its clock stops (Jishui-FLM Design Review, row M1).
 

@@ -77,8 +77,8 @@ Records:
   flat_timing_1200_1 and own_checks_1200_1. The base configurations were run
   again with the corrected case (slice_signoff_5 and top_signoff_5, SIGNOFF
   PASS).
-- :doc:`release` covers release_1, the ``make signoff`` from a fresh clone of
-  the release commit.
+- :doc:`release` covers release_1 and release_2, the ``make signoff`` runs
+  from fresh clones of the release 1.0 and release 1.1 commits.
 - :doc:`twelve_users` covers the twelve-user derivative: flm12_slice_route_1
   (chains that return north, the slew miss of its sign-off run
   flm12_slice_signoff_1) and flm12_slice_route_2 (SIGNOFF PASS in

@@ -5,8 +5,11 @@
    -----------------------------------------------------------------------------
 
 =============
-Release run
+Release runs
 =============
+
+Release 1.0 (run release_1)
+===========================
 
 Run release_1 is ``make signoff`` in a fresh clone of commit 26bc003, with an
 empty home folder and only ``PATH``, ``PYTHON_EXE``, ``PDK_ROOT`` and
@@ -78,3 +81,106 @@ The lock check reads ``N/A`` in a clone outside the project folder.
 rel_jishui_flm_1200), on slices identical to the release's and on the tops
 built at eight threads, and all four gave SIGNOFF PASS (excerpt
 ``runs/excerpts/release_bars.txt``).
+
+Release 1.1 (run release_2)
+===========================
+
+Run release_2 is ``make signoff`` in a fresh clone of commit a35ae37, with
+HOME set to an empty folder and the rest of the session's environment kept,
+at the Makefile's defaults: eight threads for the slices, four for the tops
+and the ECO rounds, four sign-off jobs. ``make signoff`` builds the two
+sizes side by side, each from RTL through both revisions of both levels, the
+hand-off views and ``signoff run --record`` of its four configurations, and
+then runs the project's own checks of that size. The other work of the
+session ran beside it at a lower priority. It took 203 minutes (12,182 s)
+and ended with status 0. The console excerpt is
+``runs/excerpts/release_2.txt``.
+
+A first try, in a fresh clone of commit 56106ac, stopped within its first
+second: both sizes unpacked the same Liberty file through one temporary
+name. Commit a35ae37 unpacks the shared files before the two sizes start.
+
+1. Sign-off
+-----------
+
+All eight configurations gave SIGNOFF PASS. Their main figures are listed
+below.
+
+======================= ====== ========= ======= ===== ======== ======= =========
+Configuration           Checks Setup SS  Hold FF Drop  Power    Slew TT Changed
+======================= ====== ========= ======= ===== ======== ======= =========
+``flm_slice``           27     +39.7 ps  +5.1 ps 0.41% 34.4 mW  27.3 ps
+``jishui_flm``          28     +126.8 ps +9.5 ps 0.61% 158.5 mW 43.7 ps
+``flm_slice_1200``      28     +26.0 ps  +4.9 ps 0.42% 35.4 mW  27.3 ps 0%
+``jishui_flm_1200``     29     +93.4 ps  +9.5 ps 0.64% 163.0 mW 43.7 ps 0%
+``flm12_slice``         27     +41.5 ps  +9.1 ps 0.41% 51.8 mW  26.2 ps
+``jishui_flm12``        28     +128.7 ps +4.2 ps 0.61% 230.5 mW 58.9 ps
+``flm12_slice_1200``    28     +25.6 ps  +8.9 ps 0.43% 53.3 mW  26.2 ps 0%
+``jishui_flm12_1200``   29     +93.7 ps  +7.2 ps 0.62% 237.1 mW 58.9 ps 0.02%
+======================= ====== ========= ======= ===== ======== ======= =========
+
+The drop is the worst rail's, and power is the sustained workload's at TT,
+for the slice alone and for the whole block at the top. Both rest on the
+typical-only SRAM model and are estimates. Changed is the share of the
+base's placed cells that the ECO added or moved, against the 3% goal. The
+slices' rounds changed cells by Vt swap alone, which the share does not
+count. The built outlines are 9,443 um2 (slice) and 43,410 um2 (top) for the
+eight-user design, within its locked goals of 9,444 and 43,410 um2, and
+13,941.7 um2 and 62,596.3 um2 for the derivative, against 14,200 and
+63,700 um2.
+
+The record check read N/A in every run, since each wrote its figures to the
+clone's ``runs/signoff.csv``. Those rows equal the committed ones for the
+six configurations whose layout this checkout had already recorded; the
+derivative top's rows were new (``jishui_flm12_1200``) or changed with
+flm12_top_route_4 (``jishui_flm12``), and are committed from this run.
+
+2. Own checks
+-------------
+
+Every own check passed on both revisions of both sizes.
+
+============================ ===================== ===================== ===================== =====================
+Check                        Eight users, base     Eight users, 1.2 GHz  Twelve users, base    Twelve users, 1.2 GHz
+============================ ===================== ===================== ===================== =====================
+measure, slice               15 passed, SLVT 0.6%  15 passed, SLVT 0.7%  15 passed, SLVT 0.6%  15 passed, SLVT 0.6%
+measure, top                 25 passed, SLVT 1.5%  25 passed, SLVT 1.5%  25 passed, SLVT 1.5%  25 passed, SLVT 1.5%
+scan-sim, slice and top      9 and 29 passed       9 and 29 passed       9 and 29 passed       9 and 29 passed
+four-state                   28 passed             not run again         28 passed             not run again
+flat timing, 4 sessions      28 passed             28 passed             28 passed             28 passed
+flat setup SS, hold FF       +39.7 ps, +5.1 ps     +26.0 ps, +4.9 ps     +41.5 ps, +4.2 ps     +25.6 ps, +7.2 ps
+============================ ===================== ===================== ===================== =====================
+
+The SLVT share is held to 20% in the base and 28% after the ECO. The
+slices' routed utilization reads 55.5% (eight users) and 55.6% (twelve). The
+four-state simulation runs on the synthesized netlists, which the ECO leaves
+unchanged, so it runs once for each size.
+
+3. Repeatability and hand-off
+-----------------------------
+
+Each level was compared with the database that this checkout's runs had
+signed off, built with the same scripts at the same thread counts:
+
+- The slices of both sizes and revisions (slice_route_5 with eco_slice_1,
+  flm12_slice_route_2 with eco12_slice_1) and the derivative top of both
+  revisions (flm12_top_route_4 with eco12_top_1) rebuilt byte-identical:
+  database, DEF, netlist and Liberty, and parasitics apart from their date
+  line.
+- The eight-user top rebuilt with the same netlist, DEF and parasitics as
+  top_signoff_6's and top_1200_signoff_3's. Its route-stage database differs
+  in 734 bytes of internal order, as the slice's did in release 1.0's
+  rebuild (``runs/repeatability.rst``), and its timing models hold the same
+  lines in another order (the arcs of one pin listed differently). Sign-off
+  read the same figures.
+
+``build/handoff`` of the clone held all eight configurations' folders:
+database, GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics at three
+corners and the SDC of each mode. That is the hand-off that ``make`` builds.
+
+4. Not run
+----------
+
+The lock check reads ``N/A`` in a clone outside the project folder; in this
+checkout ``signoff lock`` passes. ``signoff run --release`` was not run for
+release 1.1.

@@ -4,66 +4,64 @@ Jishui-FLM is the spread-spectrum forward-link modulator of a data-relay ground 
 
 <img src="runs/pictures/top_routed.png" width="240" alt="Routed top level: four slices around the spine, segment SRAMs at its south end">
 
-The picture is the routed eight-user top of run top_route_5; the routed slices of both sizes are in `runs/pictures/`. The specification is `doc/plan.rst` (the derivative in its section 17), the ports and registers are in `doc/interface.rst`, the review table is `doc/design_review.rst`, and the hand-off is described in `doc/integration.rst`.
+The picture is the routed eight-user top of run top_route_5; the routed slices of both sizes and the routed twelve-user top (run flm12_top_route_4, `flm12_top_routed.png`) are in `runs/pictures/`, drawn by the flow's picture scripts. The specification is `doc/plan.rst` (the derivative in its section 17), the ports and registers are in `doc/interface.rst`, the review table is `doc/design_review.rst`, and the hand-off is described in `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is commit 26bc003, the eight-user design in both revisions. A `make signoff` from a fresh clone of it (run release_1) gave SIGNOFF PASS for its four configurations and every own check passed (`runs/release.rst`). Release 1.1, which adds the twelve-user derivative, is not declared yet: it needs one `make signoff` from a fresh clone over all eight configurations, which has not been run.
+Release 1.1 is commit a35ae37: the eight-user design and the twelve-user derivative, each in both revisions (1.152 GHz and 1.2 GHz) at both levels. A `make signoff` from a fresh clone of it (run release_2, 203 minutes) gave SIGNOFF PASS for all eight configurations, and every own check of both sizes passed (`runs/release.rst`). `signoff/pending` lists nothing. The commits after a35ae37 add run records, excerpts, the release's record rows and document updates, and change one comment in `signoff/jishui_flm12_1200.toml`; no build input changed. Release 1.0 is commit 26bc003, the eight-user design alone (run release_1).
 
-The eight-user design is unchanged in function and size. Its synthesized netlists are byte-identical to release 1.0's, and so are the rebuilt slice views of both revisions (netlist, DEF, LEF, Liberty, parasitics); the slice's `.odb` files repeat in content but not in the order of internal lists (`runs/repeatability.rst`). Its top changed: the tree stage now sorts tap sinks by name, so that the top rebuilds exactly (it did not before), and clock-slew repeaters' nets have names of their own. The rebuilt eight-user top was signed off again in this checkout (top_signoff_6 at 868 ps: SIGNOFF PASS, setup +126.8 ps, hold +9.5 ps; top_1200_signoff_3 at 833 ps: SIGNOFF PASS, +93.4 ps, +9.5 ps; the slice configurations again in slice_signoff_6 and slice_1200_signoff_3, SIGNOFF PASS; own checks all pass in own_checks_3).
+The twelve-user derivative (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`, `runs/eco12_top_1.rst`), as release_2 built and signed it off:
 
-The twelve-user derivative, built and signed off in this checkout (`runs/twelve_users.rst`, `runs/eco12_slice_1.rst`, `runs/eco12_top_1.rst`):
+- Slice at 1.152 GHz: SIGNOFF PASS.
+- Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps.
+- Top at 1.152 GHz: SIGNOFF PASS. The register behind scan_out[8], at the south end of the register tree, has a clock tap of its own; the clk_core port skew fell from 42.5 ps (flm12_top_signoff_2) to 29.1 ps, under the 41.65 ps bar at 833 ps.
+- Top at 1.2 GHz: SIGNOFF PASS after one ECO round of two hold buffers (0.02%). The round's detailed route had held 60 spacing faults on the clock nets' non-default rule, which the router reads afresh on a routed database; the derivative's round takes that rule off the clock nets before pin access, and its route ends clean (`runs/eco12_top_1.rst`, sections 4 and 5).
+- Own checks of both revisions: measure, scan shift, four-state and flat timing all pass.
 
-- Slice at 1.152 GHz: SIGNOFF PASS (flm12_slice_signoff_2).
-- Slice at 1.2 GHz: SIGNOFF PASS after one ECO round of 8 Vt swaps (flm12_slice_1200_signoff_1).
-- Top at 1.152 GHz: SIGNOFF PASS (flm12_top_signoff_3, on flm12_top_route_4). The register behind scan_out[8], at the south end of the register tree, now has a clock tap of its own; the clk_core port skew fell from 42.5 ps to 29.1 ps, under the 41.65 ps bar at 833 ps.
-- Top at 1.2 GHz: one ECO round of two hold buffers (0.02%). Its sign-off run (flm12_top_1200_signoff_1) passed every check but the record, which had no row for the configuration yet. The round's detailed route had held 60 spacing faults on the clock nets' non-default rule, which the router reads afresh on a routed database; the round now takes that rule off the clock nets first, and its route ends clean (`runs/eco12_top_1.rst`, sections 4 and 5).
-- Own checks: flat timing 28 passed at 868 ps (+41.5 ps, +4.2 ps, flat12_timing_2) and at 833 ps (+25.6 ps, +7.2 ps, flat12_timing_1200_1) on the new top; four-state, scan shift and measure of the base passed on the earlier top (own12_checks_1), and measure and scan shift at 1.2 GHz passed on the new one.
-
-The derivative's figures come from databases built with the flow scripts of commit 56106ac (the slices' from d2eff7d's, which later commits leave unchanged in effect). The eight-user figures in the first table are release_1's.
+Every level of release_2 was compared with the database that this checkout had signed off before it, built by the same scripts at the same thread counts. The slices of both sizes and the derivative top rebuilt byte-identical, in both revisions. The eight-user top rebuilt with the same netlist, DEF and parasitics, while its database differs in internal order and its timing models list the arcs of one pin in another order (`runs/release.rst`, section 3). The eight-user design is unchanged in function and size since release 1.0: its synthesized netlists and slice views are byte-identical to release 1.0's. Its top changed twice, recorded in `runs/repeatability.rst`: the tree stage sorts tap sinks by name, so that the top rebuilds exactly, and clock-slew repeaters' nets have names of their own.
 
 Open:
-- Release 1.1: the fresh-clone `make signoff` of both sizes is running (run release_2, commit a35ae37). A first try at 56106ac stopped in its first second: both sizes unpacked the same Liberty file at once; `make` and `make signoff` now unpack the shared files first.
 - The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
-- The derivative top's clock-pin slew is 58.9 ps at TT against 60 ps (flm12_top_signoff_3), its narrowest margin.
+- The derivative top's clock-pin slew is 58.9 ps at TT against 60 ps, its narrowest margin.
+- `signoff run --release` was not run for release 1.1.
 
 ## Targets and results
 
-The table compares each target of the specification with the measured figures of both revisions. Timing figures are sign-off's, on extracted parasitics, at SS for setup and FF for hold.
+The table compares each target of the specification with the measured figures of both revisions of the eight-user design, from release_2 unless another run is named. Timing figures are sign-off's, on extracted parasitics, at SS for setup and FF for hold.
 
 | Target | Specification | Base, 1.152 GHz | Final, 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +39.7 ps, hold +5.1 ps; top +127.3 ps, +7.5 ps | slice setup +26.0 ps, hold +4.9 ps; top +93.2 ps, +7.5 ps | release_1 |
-| Flat timing, block with its four slices | both modes, SS and FF | setup +39.7 ps, hold +5.1 ps | setup +26.0 ps, hold +4.9 ps | release_1 (`make flat-timing`, `flat-timing-1200`) |
-| DAC throughput | 1000 samples per kcycle | 1000 | 1000 | bench workload, release_1 |
-| User throughput | 1000 samples per kcycle per user | 1000 each (8,000 for 8 users) | 1000 each | bench workload, release_1 |
+| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +39.7 ps, hold +5.1 ps; top +126.8 ps, +9.5 ps | slice setup +26.0 ps, hold +4.9 ps; top +93.4 ps, +9.5 ps | release_2 |
+| Flat timing, block with its four slices | both modes, SS and FF | setup +39.7 ps, hold +5.1 ps | setup +26.0 ps, hold +4.9 ps | release_2 (`make flat-timing`, `flat-timing-1200`) |
+| DAC throughput | 1000 samples per kcycle | 1000 | 1000 | bench workload, release_2 |
+| User throughput | 1000 samples per kcycle per user | 1000 each (8,000 for 8 users) | 1000 each | bench workload, release_2 |
 | Epoch latency | at most 30 cycles | 25 on every epoch | 25 on every epoch | bench epoch_latency |
 | Cells, whole design | about 128,000 planned | 148,184 synthesized (4 x 35,385 + 6,644), 157,965 routed (4 x 37,560 + 7,725) | the same, 23 of them swapped in Vt | slice_route_5, top_route_5, eco_slice_1 |
-| ECO changes | at most 3% of a level's cells added or moved | | slice 0%, top 0% | release_1 |
+| ECO changes | at most 3% of a level's cells added or moved | | slice 0%, top 0% | release_2 |
 | Slice outline | 3:2, 56% routed within one point | 79.488 x 118.800 um, 55.5% | the same | `make measure`, `measure-1200` |
 | Top die | channels at most 10 um | 177.066 x 245.160 um, channels 7.128 um, spine 18.090 um | the same | `make measure`, `measure-1200` |
 | Pin sides | slice pins to the spine; `s_axis_` west, `dac_` east, `ring_` and `epoch_` north | all pass | all pass | `make measure`, `measure-1200` |
 | SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.7%, top 1.5% | `make measure`, `measure-1200` |
-| Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.42%, top 0.64% | release_1 (estimates) |
-| Clock-pin slew | 60 ps at TT | slice 27.3 ps, top 43.9 ps | slice 27.3 ps, top 43.9 ps | release_1 |
-| Power (workload, TT) | | slice 34.4 mW, whole block 158.5 mW | slice 35.4 mW, whole block 163.0 mW | release_1 (estimates) |
+| Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.42%, top 0.64% | release_2 (estimates) |
+| Clock-pin slew | 60 ps at TT | slice 27.3 ps, top 43.7 ps | slice 27.3 ps, top 43.7 ps | release_2 |
+| Power (workload, TT) | | slice 34.4 mW, whole block 158.5 mW | slice 35.4 mW, whole block 163.0 mW | release_2 (estimates) |
 | Layers | slice M1-M6, top M1-M7 | checked | checked | `make measure`, `measure-1200` |
 
-The twelve-user derivative's figures are listed below, against the same targets. Timing figures are sign-off's, as above; the runs are listed in `runs/index.rst`.
+The twelve-user derivative's figures are listed below, against the same targets. Timing figures are sign-off's, as above. release_2 rebuilt every derivative database byte-identical to the runs named below, and its sign-off and own checks read the same figures; the runs are listed in `runs/index.rst`.
 
 | Target | Specification | Base, 1.152 GHz | Final, 1.2 GHz | Source |
 |---|---|---|---|---|
-| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +41.5 ps, hold +9.1 ps; top +128.7 ps, +4.2 ps | slice setup +25.6 ps, hold +8.9 ps; top +93.7 ps, +7.2 ps (all checks but the record) | flm12_slice_signoff_2, flm12_top_signoff_3, flm12_slice_1200_signoff_1, flm12_top_1200_signoff_1 |
+| Core clock | 868 ps base, 833 ps final, 25 ps uncertainty, 5% OCV | slice setup +41.5 ps, hold +9.1 ps; top +128.7 ps, +4.2 ps | slice setup +25.6 ps, hold +8.9 ps; top +93.7 ps, +7.2 ps | release_2; flm12_slice_signoff_2, flm12_top_signoff_3, flm12_slice_1200_signoff_1 |
 | Flat timing, block with its four slices | both modes, SS and FF | setup +41.5 ps, hold +4.2 ps | setup +25.6 ps, hold +7.2 ps | flat12_timing_2, flat12_timing_1200_1 |
 | DAC throughput | 1000 samples per kcycle | 1000 | 1000 | bench workload |
 | User throughput | 1000 samples per kcycle per user | 1000 each (12,000 for 12 users) | 1000 each | bench workload |
 | Epoch latency | at most 30 cycles | 26 on every measured epoch | 26 | bench |
 | Cells, whole design | | 219,691 synthesized (4 x 52,698 + 8,899), 231,443 routed (4 x 55,248 + 10,451) | the same with 2 hold buffers at the top, and 8 cells swapped in Vt in each slice | flm12_slice_route_2, flm12_top_route_4, eco12_slice_1, eco12_top_1 |
-| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top 0.02% (2 hold buffers) | flm12_slice_1200_signoff_1, flm12_top_1200_signoff_1 |
+| ECO changes | at most 3% of a level's cells added or moved | | slice 0% (8 Vt swaps), top 0.02% (2 hold buffers) | release_2 |
 | Slice outline | 3:2, 56% routed within one point; goal at most 14,200 um2 | 96.336 x 144.720 um (13,941.7 um2), 55.6% | the same | flm12_slice_route_2, `make USERS_PER_SLICE=3 measure` |
 | Top die | channels at most 10 um; goal at most 63,700 um2 | 210.762 x 297.000 um (62,596 um2), channels 7.128 um, spine 18.090 um | the same | flm12_top_route_4 |
-| SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.6%, top 1.5% | own12_checks_1, `make USERS_PER_SLICE=3 measure-1200` |
+| SLVT share | at most 28% (base built to 20%) | slice 0.6%, top 1.5% | slice 0.6%, top 1.5% | release_2 (`make USERS_PER_SLICE=3 measure`, `measure-1200`) |
 | Static IR drop | 1% slice, 2% top | slice 0.41%, top 0.61% | slice 0.43%, top 0.62% | sign-off runs above (estimates) |
 | Clock-pin slew | 60 ps at TT | slice 26.2 ps, top 58.9 ps | slice 26.2 ps, top 58.9 ps | sign-off runs above |
 | Port skew, top clk_core | 5% of the period | 29.1 ps (limit 43.4 ps) | 29.1 ps (limit 41.65 ps) | sign-off runs above |
@@ -71,7 +69,9 @@ The twelve-user derivative's figures are listed below, against the same targets.
 
 The plan's size rests on the users per slice: two users per slice come to 148,184 synthesized cells, three to 219,691 and four to 292,862, so two is nearest the planned 128,000 (`runs/two_users.rst`). No unit was reduced.
 
-## Release 1.0
+## Releases
+
+Release 1.1 (commit a35ae37) ships the same kinds of files for both sizes: `make` builds the hand-off views of all eight configurations under `build/handoff/` (each level and revision of the eight-user design as `flm_slice`, `jishui_flm`, `flm_slice_1200` and `jishui_flm_1200`, and of the derivative as `flm12_slice`, `jishui_flm12`, `flm12_slice_1200` and `jishui_flm12_1200`); `doc/integration.rst` section 12 covers the derivative. The same things were not run or not judged as in release 1.0 (below), and `signoff run --release` was not run for it.
 
 Release 1.0 ships the RTL, the testbench and reference model, the constraints of each mode and revision, the flow and ECO scripts, the sign-off configurations, the documents and the run records of commit 26bc003. `make` builds the hand-off views of both revisions under `build/handoff/` (databases, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of each mode); nothing built is committed.
 
