@@ -46,8 +46,8 @@ uncertainty_ns = [0.008, 0.025]
 # Outline
 # -----------------------------------------------------------------------------
 
-# Slice rectangle at 3:2, at most the area at which its estimated content
-# (52,698 synthesized cells, three SRAMs and taps) reads 55%
+# Slice rectangle at 3:2 and 56% utilization, fixed by the first routed
+# derivative slice (96.336 x 144.720 um)
 [[goal]]
 figure = "die_area_um2"
-max    = 14200
+max    = 13942

@@ -117,8 +117,8 @@ min    = 12
 # Outline
 # -----------------------------------------------------------------------------
 
-# Four slices of at most 14,200 um2 at 3:2, the 18.09 um spine and channels of
-# at most 10 um
+# Four derivative slices, the 18.09 um spine and channels of at most 10 um,
+# fixed by the first routed derivative top (210.762 x 297.000 um)
 [[goal]]
 figure = "die_area_um2"
-max    = 63700
+max    = 62597
