@@ -298,6 +298,37 @@ receiver's domain is reset (plan Section 2.3).
 bit takes effect on its own. ``EPOCH`` follows ``epoch_next`` through a Gray
 synchronizer and lags it (Section 8.1).
 
+4.5 Metal revision 1
+~~~~~~~~~~~~~~~~~~~~
+
+The metal revision of each routed top adds a read-only ``CAPABILITY``
+register and moves the revision byte of ``ID``. Everything else in this
+document holds for both revisions. The differences are listed below.
+
+====== ================ ====== =============== =========================================
+Addr   Name             Access Reset           Bits
+====== ================ ====== =============== =========================================
+0x00   ``ID``           RO     32'h464C_4D02   identification, revision byte [7:0] = 2
+0x03   ``CAPABILITY``   RO     constant        [7:0] users U, [11:8] users per slice,
+                                               [15:12] slices, [31:16] 0
+====== ================ ====== =============== =========================================
+
+In the base revision ``ID`` reads 32'h464C_4D01 and address 0x03 reads 0.
+``CAPABILITY`` is the same in every cycle, including the first ring cycle
+after any reset, and a write to it is ignored and answered with its value.
+Its value at each size is given in the following table.
+
+================= ============ ============== ========= =============
+Size              [7:0] U      [11:8] users   [15:12]   Value
+                               per slice      slices
+================= ============ ============== ========= =============
+Eight users       8            2              4         32'h0000_4208
+Twelve users      12           3              4         32'h0000_430C
+================= ============ ============== ========= =============
+
+Software reads the size from ``CAPABILITY`` when ``ID`` reads revision 2 or
+later, and uses the probe of Section 4.3 only on revision 1.
+
 ----------------
 5. Slice ports
 ----------------
