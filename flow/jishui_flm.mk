@@ -36,6 +36,11 @@ TOP_SLICE_VIEWS = $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
 # Slice power for the top's drop estimate, about 60 mA at 0.7 V
 TOP_SLICE_POWER_MW ?= 42
 
+# Spares in the spine: a grid of two columns, and a group of clusters beside
+# the ring node's response register, where the first metal change lands
+TOP_SPARE_GRID ?= 2 3
+TOP_SPARE_NEAR ?= 6
+
 TOP_SDC := $(TOP_FLOW)/func.sdc
 
 # The top's own scan chains, on scan_in[8] to scan_in[10]
@@ -76,10 +81,10 @@ TOP_ENV     = REPORTS=$(TOP_REPORTS) SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_
               SCAN_CHAINS="$(TOP_SCAN_CHAIN)" SLICE_POWER_MW=$(TOP_SLICE_POWER_MW) CORNERS=SS
 TOP_PYTHON := $(TOP_OPENROAD) -python
 
-# $(call top_stage,STAGE,PREVIOUS,SCRIPT,EXTRA INPUTS,RUNNER)
+# $(call top_stage,STAGE,PREVIOUS,SCRIPT,EXTRA INPUTS,RUNNER,EXTRA SETTINGS)
 define top_stage
 $$(eval $$(call stamp,$(TOP_BUILD)/$(1).sum,$(2) $(3) $(TOP_COMMON) $(TOP_SLICE_VIEWS) $(4), \
-    $(TOP_UTILIZATION) $(TOP_GROWTH) $(TOP_DENSITY) $(TOP_SETUP_MARGIN) $(TOP_SCAN_CHAIN) $(TOP_SLICE_POWER_MW)))
+    $(TOP_UTILIZATION) $(TOP_GROWTH) $(TOP_DENSITY) $(TOP_SETUP_MARGIN) $(TOP_SCAN_CHAIN) $(TOP_SLICE_POWER_MW)$(6)))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum | $(LIBS_SS)
 	$$(call top_run,$(1),env IN=$(2) OUT=$$@.tmp.odb STAGE=$(1) $(TOP_ENV) $(5) $(3))
@@ -91,7 +96,9 @@ $(eval $(call top_stage,scan,$(TOP_BUILD)/floorplan.odb,flow/scan/swap.py,,$(TOP
 $(eval $(call top_stage,pdn,$(TOP_BUILD)/scan.odb,$(TOP_FLOW)/pdn.tcl,,$(TOP_OPENROAD)))
 $(eval $(call top_stage,pins,$(TOP_BUILD)/pdn.odb,$(TOP_FLOW)/pins.py,,$(TOP_PYTHON)))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/pins.odb,$(TOP_FLOW)/global_place.tcl,$(TOP_SDC) $(TOP_FLOW)/setup.tcl,$(TOP_OPENROAD)))
-$(eval $(call top_stage,stitch,$(TOP_BUILD)/global_place.odb,flow/scan/stitch.py,,$(TOP_PYTHON)))
+$(eval $(call top_stage,spares,$(TOP_BUILD)/global_place.odb,flow/common/spares.py,,SPARE_REGION=spine \
+    SPARE_GRID="$(TOP_SPARE_GRID)" SPARE_NEAR="$(TOP_SPARE_NEAR)" $(TOP_PYTHON), $(TOP_SPARE_GRID) $(TOP_SPARE_NEAR)))
+$(eval $(call top_stage,stitch,$(TOP_BUILD)/spares.odb,flow/scan/stitch.py,,$(TOP_PYTHON)))
 $(eval $(call top_stage,repair_design,$(TOP_BUILD)/stitch.odb,$(TOP_FLOW)/repair_design.tcl,$(TOP_SDC) $(TOP_FLOW)/setup.tcl,$(TOP_OPENROAD)))
 $(eval $(call top_stage,repair_timing,$(TOP_BUILD)/repair_design.odb,$(TOP_FLOW)/repair_timing.tcl,$(TOP_SDC) $(TOP_FLOW)/setup.tcl,$(TOP_OPENROAD)))
 $(eval $(call top_stage,placed,$(TOP_BUILD)/repair_timing.odb,$(TOP_FLOW)/detail_place.tcl,$(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/report.tcl,$(TOP_OPENROAD)))

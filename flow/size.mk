@@ -28,6 +28,9 @@ RTL_DEFINES  := FLM_USERS_PER_SLICE=3
 # which puts the derivative's outline at 56% of its own content.
 SLICE_GROWTH := 1.04
 
+# Spares at about 1% of the derivative slice's 6,488 um2 of cells
+SLICE_SPARE_GRID := 6 10
+
 # The 145 um spine edge puts the south end of a serpentine chain 140 um from
 # the scan pins at its north end, so the chains return north
 SLICE_SCAN_RETURN := 1
@@ -60,6 +63,9 @@ TOP_SCAN_TAP_PORTS := scan_out[8]
 # clear them (eco12_top_1). With the rule taken off the same wires, the
 # router's check finds none. The top's round takes it off before its route.
 ECO_TOP_CLEAR_NDR := 1
+
+# Top spares at about 1% of the derivative top's 1,654 um2 of cells
+TOP_SPARE_GRID := 2 5
 
 # Slice power in the top's own drop estimate, as the derivative slice drew in
 # its sign-off run (51.8 mW, flm12_slice_signoff_2)

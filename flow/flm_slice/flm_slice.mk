@@ -31,6 +31,10 @@ SLICE_GROWTH      ?= 1.05
 SLICE_DENSITY      ?= 0.62
 SLICE_SETUP_MARGIN ?= 0
 
+# Spare clusters as columns and bands of a grid, about 1% of the cell area at
+# global placement (42 clusters of 1.05 um2 against 4,372 um2)
+SLICE_SPARE_GRID ?= 6 7
+
 # Scan chains as serpentines from north to south, or, with a value, down the
 # west half and back up the east half to end beside the scan pins
 SLICE_SCAN_RETURN ?=
@@ -84,7 +88,8 @@ $(eval $(call slice_stage,floorplan,$(SLICE_BUILD)/synth.v,$(SLICE_FLOW)/floorpl
 $(eval $(call slice_stage,scan,$(SLICE_BUILD)/floorplan.odb,flow/scan/swap.py,,$(PYTHON_RUN)))
 $(eval $(call slice_stage,pdn,$(SLICE_BUILD)/scan.odb,$(SLICE_FLOW)/pdn.tcl,,$(TCL_RUN)))
 $(eval $(call slice_stage,global_place,$(SLICE_BUILD)/pdn.odb,$(SLICE_FLOW)/global_place.tcl,$(SLICE_SDC),$(TCL_RUN),$(SLICE_DENSITY)))
-$(eval $(call slice_stage,stitch,$(SLICE_BUILD)/global_place.odb,flow/scan/stitch.py,,SCAN_RETURN=$(SLICE_SCAN_RETURN) $(PYTHON_RUN),$(SLICE_SCAN_RETURN)))
+$(eval $(call slice_stage,spares,$(SLICE_BUILD)/global_place.odb,flow/common/spares.py,,SPARE_GRID="$(SLICE_SPARE_GRID)" $(PYTHON_RUN),$(SLICE_SPARE_GRID)))
+$(eval $(call slice_stage,stitch,$(SLICE_BUILD)/spares.odb,flow/scan/stitch.py,,SCAN_RETURN=$(SLICE_SCAN_RETURN) $(PYTHON_RUN),$(SLICE_SCAN_RETURN)))
 $(eval $(call slice_stage,repair_design,$(SLICE_BUILD)/stitch.odb,$(SLICE_FLOW)/repair_design.tcl,$(SLICE_SDC),$(TCL_RUN)))
 $(eval $(call slice_stage,repair_timing,$(SLICE_BUILD)/repair_design.odb,$(SLICE_FLOW)/repair_timing.tcl,$(SLICE_SDC),$(TCL_RUN),$(SLICE_SETUP_MARGIN)))
 $(eval $(call slice_stage,placed,$(SLICE_BUILD)/repair_timing.odb,$(SLICE_FLOW)/detail_place.tcl,$(SLICE_SDC) $(SLICE_FLOW)/report.tcl,$(TCL_RUN)))
