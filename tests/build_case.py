@@ -11,7 +11,23 @@ import sys
 
 import odb
 
-LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeregfile_128x64.lef"]
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "fakeregfile_128x64.lef"]
+
+# Spare cluster, west to east
+SPARE_CELLS = [
+    ("inv0",  "INVx2_ASAP7_75t_L"),
+    ("inv1",  "INVx2_ASAP7_75t_L"),
+    ("nand0", "NAND2x1_ASAP7_75t_L"),
+    ("nor0",  "NOR2x1_ASAP7_75t_L"),
+    ("aoi0",  "AOI22x1_ASAP7_75t_L"),
+    ("tie",   "TIELOx1_ASAP7_75t_L"),
+    ("oai0",  "OAI22x1_ASAP7_75t_L"),
+    ("nor1",  "NOR2x1_ASAP7_75t_L"),
+    ("nand1", "NAND2x1_ASAP7_75t_L"),
+    ("buf0",  "BUFx2_ASAP7_75t_L"),
+    ("xor0",  "XOR2x1_ASAP7_75t_L"),
+]
 
 
 def main():
@@ -58,7 +74,32 @@ def main():
         odb.dbBox.create(pin, tech.findLayer(port.get("layer", "M4")), dbu(x), dbu(y), dbu(x + size), dbu(y + size))
         pin.setPlacementStatus("PLACED")
 
-    # Nets, by instance/pin or a port's own net
+    # Spare clusters, numbered in order. A cluster can leave out cells ("omit"),
+    # swap masters ("masters") or leave gates without dont_touch ("touchable").
+    untouchable = []
+    for number, cluster in enumerate(case.get("spares", [])):
+        prefix = f"spare_{number:02d}"
+        low = odb.dbNet.create(block, f"{prefix}_low")
+        x, y = (dbu(value) for value in cluster["at"])
+        for role, master_name in SPARE_CELLS:
+            if role in cluster.get("omit", []):
+                continue
+            master_name = cluster.get("masters", {}).get(role, master_name)
+            master = db.findMaster(master_name)
+            if master is None:
+                raise SystemExit(f"no master {master_name}")
+            placed = odb.dbInst.create(block, master, f"{prefix}_{role}")
+            placed.setLocation(x, y)
+            placed.setPlacementStatus("PLACED")
+            x += master.getWidth()
+            for term in placed.getITerms():
+                tied = term.isOutputSignal() if role == "tie" else term.isInputSignal()
+                if tied:
+                    term.connect(low)
+            if role != "tie" and role not in cluster.get("touchable", []):
+                untouchable.append(placed)
+
+    # Nets, by instance/pin or a port's own net. A spare pin named here leaves its tie net.
     for name, pins in case["nets"].items():
         net = block.findNet(name) or odb.dbNet.create(block, name)
         for pin in pins:
@@ -67,6 +108,10 @@ def main():
             if term is None:
                 raise SystemExit(f"no pin {pin}")
             term.connect(net)
+
+    # Only after the nets, because odb refuses to connect a dont_touch cell
+    for inst in untouchable:
+        inst.setDoNotTouch(True)
 
     odb.write_db(db, sys.argv[2])
 

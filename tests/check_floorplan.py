@@ -6,6 +6,7 @@
 # Run as: openroad -python -exit tests/check_floorplan.py --level slice --odb FILE ...
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -29,6 +30,27 @@ SRAM_MASTER = "fakeregfile_128x64"
 SLICE_MASTER = "flm_slice"
 MAX_CHANNEL_UM = 10.0
 
+# Spare cluster by role
+SPARE_MIX = {
+    "inv0":  "INVx2_ASAP7_75t_L",
+    "inv1":  "INVx2_ASAP7_75t_L",
+    "buf0":  "BUFx2_ASAP7_75t_L",
+    "nand0": "NAND2x1_ASAP7_75t_L",
+    "nand1": "NAND2x1_ASAP7_75t_L",
+    "nor0":  "NOR2x1_ASAP7_75t_L",
+    "nor1":  "NOR2x1_ASAP7_75t_L",
+    "aoi0":  "AOI22x1_ASAP7_75t_L",
+    "oai0":  "OAI22x1_ASAP7_75t_L",
+    "xor0":  "XOR2x1_ASAP7_75t_L",
+    "tie":   "TIELOx1_ASAP7_75t_L",
+}
+SPARE_NAME = re.compile(r"spare_(\d+)_(\w+)")
+SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")
+
+# Ring node response register, bits 0 to 31, with or without escaped brackets
+RESPONSE_REGISTER = re.compile(r"u_ring_node\.ring_out_data\\?\[(\d+)\\?\]")
+RESPONSE_BITS = 32
+
 
 # -----------------------------------------------------------------------------
 # Results
@@ -49,6 +71,10 @@ class Results:
     def many(self, name, faults, what, limit=8):
         shown = ", ".join(faults[:limit]) + (f" and {len(faults) - limit} more" if len(faults) > limit else "")
         self.item(name, not faults, f"{len(faults)} {what}: {shown}" if faults else "")
+
+
+def joined(faults, limit=8):
+    return "; ".join(faults[:limit]) + (f"; and {len(faults) - limit} more" if len(faults) > limit else "")
 
 
 # -----------------------------------------------------------------------------
@@ -219,12 +245,14 @@ def next_links(net, seen):
     return found
 
 
-def trace_chain(block, number):
-    """Elements of the chain from scan_in[number] to its end, and the port where it ends (or a fault)."""
+def trace_chain(block, number, seen=None):
+    """Elements of the chain from scan_in[number] to its end, and the port where it ends (or a fault).
+    Every net that the trace walks is added to seen."""
     start = block.findBTerm(f"scan_in[{number}]")
     if start is None:
         return [], f"no port scan_in[{number}]"
-    elements, seen, net = [], set(), start.getNet()
+    elements, net = [], start.getNet()
+    seen = set() if seen is None else seen
     while True:
         links = next_links(net, seen)
         if not links:
@@ -448,6 +476,294 @@ def check_channels(block, results):
 
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+def spare_clusters(block):
+    """{index: {role: inst}} of the spare cells, and the spare_ names that fit no cluster."""
+    clusters, stray = {}, []
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if match is None or len(match[1]) != 2:
+            stray.append(name)
+            continue
+        clusters.setdefault(match[1], {})[match[2]] = inst
+    return dict(sorted(clusters.items())), sorted(stray)
+
+
+def cluster_box(members):
+    boxes = [box_of(inst.getBBox()) for inst in members.values()]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def response_register(block):
+    """Centroid of the response register's bits below 32, and their number."""
+    bits = [box_of(inst.getBBox()) for inst in block.getInsts()
+            if (match := RESPONSE_REGISTER.match(inst.getName())) and int(match[1]) < RESPONSE_BITS]
+    if not bits:
+        return None, 0
+    centres = [centre(box) for box in bits]
+    return (sum(x for x, _ in centres) / len(bits), sum(y for _, y in centres) / len(bits)), len(bits)
+
+
+def connected(term):
+    """True when a pin's net reaches another pin or a port."""
+    net = term.getNet()
+    return net is not None and (len(net.getITerms()) > 1 or len(net.getBTerms()) > 0)
+
+
+def check_spare_clusters(results, clusters, stray, required):
+    faults = [f"{name} belongs to no cluster" for name in stray]
+    complete = set()
+    for index, members in clusters.items():
+        problems = [f"no {role}" for role in SPARE_MIX if role not in members]
+        problems += [f"{role} is {members[role].getMaster().getName()}" for role, master in SPARE_MIX.items()
+                     if role in members and members[role].getMaster().getName() != master]
+        problems += [f"extra {role}" for role in members if role not in SPARE_MIX]
+        if problems:
+            faults.append(f"incomplete cluster {index}: {', '.join(problems)}")
+        else:
+            complete.add(index)
+    if not clusters:
+        faults.append("no spare cells")
+    results.item("spares/clusters", not faults, joined(faults) or f"{len(clusters)} clusters of {len(SPARE_MIX)} cells")
+    results.item("spares/count", len(complete) >= required,
+                 f"{len(complete)} complete clusters of {len(clusters)}, at least {required} required")
+    return complete
+
+
+def check_spare_ties(block, results, clusters, most_used=None):
+    faults, used, tied = [], [], 0
+    for index, members in clusters.items():
+        tie = members.get("tie")
+        tie_output = signal_output(tie) if tie is not None else None
+        tie_net = tie_output.getNet() if tie_output is not None else block.findNet(f"spare_{index}_low")
+        if tie_net is None:
+            faults.append(f"cluster {index} without a tie net")
+            continue
+        if tie_net.getName() != f"spare_{index}_low":
+            faults.append(f"spare_{index}_tie drives {tie_net.getName()}")
+        drivers = [term for term in tie_net.getITerms() if term.isOutputSignal()]
+        driven = tie_output is not None and drivers == [tie_output] and not tie_net.getBTerms()
+
+        for role, inst in sorted(members.items()):
+            if role == "tie":
+                continue
+            inputs = [term for term in inst.getITerms() if term.isInputSignal()]
+            outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
+            floating = [term.getMTerm().getName() for term in inputs if term.getNet() is None]
+            if floating:
+                faults.append(f"{inst.getName()} with {', '.join(floating)} open")
+                continue
+            # Tie fanout repair would move spare inputs onto new tie cells, which then look like a use
+            retied = []
+            for term in inputs:
+                kind, driver = driver_of(term.getNet())
+                if term.getNet() != tie_net and kind == "pin" and driver.getInst().getMaster().getName().startswith("TIE"):
+                    retied.append(f"{inst.getName()}/{term.getMTerm().getName()} tied by {driver.getInst().getName()}")
+            if retied:
+                faults += retied
+                continue
+            if any(term.getNet() != tie_net for term in inputs) or any(connected(term) for term in outputs):
+                used.append(inst.getName())
+                continue
+            if not driven:
+                faults.append(f"{inst.getName()} on {tie_net.getName()}, which spare_{index}_tie alone must drive")
+            if not inst.isDoNotTouch():
+                faults.append(f"{inst.getName()} without dont_touch")
+            tied += 1
+
+    summary = f"{tied} unused gates tied and dont_touch, {len(used)} used"
+    if most_used is not None:
+        summary += f" (at most {most_used})"
+        if len(used) > most_used:
+            faults.append(f"{len(used)} gates used")
+    results.item("spares/ties", not faults, f"{joined(faults)}; {summary}" if faults else summary)
+    for name in used:
+        print(f"  used {name}")
+
+
+def scan_control_nets(block, spares):
+    """Scan enable and mode nets: the SE pins of the logic, and the trees from the scan_en and scan_mode ports."""
+    found = set()
+    for inst in block.getInsts():
+        logic = inst.getName() not in spares and (is_flop(inst) or is_clock_gate(inst))
+        term = inst.findITerm("SE") if logic else None
+        if term is not None and term.getNet() is not None:
+            found.add(term.getNet().getName())
+
+    waiting = [term.getNet() for term in block.getBTerms()
+               if term.getName().startswith("scan_") and term.getIoType() == "INPUT"
+               and not term.getName().startswith("scan_in")]
+    walked = set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net.getName() in walked:
+            continue
+        walked.add(net.getName())
+        for term in net.getITerms():
+            inst = term.getInst()
+            if term.isInputSignal() and not inst.isBlock() and is_repeater(inst) and only_input(inst) is not None:
+                output = signal_output(inst)
+                waiting.append(output.getNet() if output is not None else None)
+    return found | walked
+
+
+def serves_chain(net, spares, known, depth=0):
+    """True when every load of a chain net, spare cells aside, is a scan input, a scan port or a
+    repeater whose own net serves the chain. A net that also feeds logic is a functional net."""
+    name = net.getName()
+    if name not in known:
+        known[name] = True
+        loads = [term for term in net.getITerms()
+                 if term.isInputSignal() and term.getInst().getName() not in spares]
+        ports = [term for term in net.getBTerms() if term.getIoType() == "OUTPUT"]
+        known[name] = (depth < 64 and all(term.getName().startswith("scan_out") for term in ports)
+                       and all(chain_load(term, spares, known, depth) for term in loads))
+    return known[name]
+
+
+def chain_load(term, spares, known, depth):
+    inst = term.getInst()
+    pin = term.getMTerm().getName()
+    if inst.isBlock():
+        return pin.startswith("scan_in")
+    if is_flop(inst):
+        return pin == "SI"
+    if is_repeater(inst) and only_input(inst) is not None:
+        output = signal_output(inst)
+        return output is not None and output.getNet() is not None and serves_chain(output.getNet(), spares, known, depth + 1)
+    return False
+
+
+def check_spare_scan(block, results, clusters, chains):
+    spares = {inst.getName(): inst for members in clusters.values() for inst in members.values()}
+    faults = [f"{name} is {inst.getMaster().getName()}" for name, inst in sorted(spares.items())
+              if SEQUENTIAL.match(inst.getMaster().getName())]
+
+    walked = set()
+    for number in chains:
+        trace_chain(block, number, walked)
+    control = scan_control_nets(block, spares)
+
+    # A used spare may read a register whose output also feeds the next scan input, so only
+    # nets that serve the chain alone count against it.
+    known = {}
+    for name, inst in sorted(spares.items()):
+        for term in inst.getITerms():
+            net = term.getNet()
+            if net is None or not (term.isInputSignal() or term.isOutputSignal()):
+                continue
+            pin = f"{name}/{term.getMTerm().getName()}"
+            if net.getName() in control:
+                faults.append(f"{pin} on scan control net {net.getName()}")
+            elif net.getName() in walked and serves_chain(net, spares, known):
+                faults.append(f"{pin} on chain net {net.getName()}")
+
+    results.many("spares/scan", faults, "spare cells or pins in scan")
+
+
+def check_spare_region(block, results, clusters, halo_um, level):
+    core = box_of(block.getCoreArea())
+    die = box_of(block.getDieArea())
+    srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
+    faults = []
+    keepouts = []
+    if halo_um is None:
+        faults.append("no halo in the flow settings or on the command line")
+    else:
+        dx, dy = (int(value * block.getDbUnitsPerMicron()) for value in halo_um)
+        keepouts = [(sram.getName(), grow(box_of(sram.getBBox()), dx, dy)) for sram in srams]
+
+    spine = channels = None
+    if level == "top":
+        boxes = [box_of(inst.getBBox()) for inst in block.getInsts() if inst.getMaster().getName() == SLICE_MASTER]
+        middle = (die[0] + die[2]) / 2
+        west = sorted((box for box in boxes if box[2] <= middle), key=lambda box: box[1])
+        east = sorted((box for box in boxes if box[0] >= middle), key=lambda box: box[1])
+        if len(west) != 2 or len(east) != 2:
+            faults.append(f"no spine between {len(west)} west and {len(east)} east slices")
+        else:
+            spine = (max(box[2] for box in west), min(box[0] for box in east))
+            channels = {side: (min(box[0] for box in column), column[0][3], max(box[2] for box in column), column[1][1])
+                        for side, column in (("west", west), ("east", east))}
+
+    for index, members in clusters.items():
+        places = {}
+        for inst in members.values():
+            box = box_of(inst.getBBox())
+            found = []
+            if not inst.isPlaced():
+                found.append("not placed")
+            elif box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
+                found.append("outside the core")
+            found += [f"in the halo of {sram}" for sram, keepout in keepouts if overlap(box, keepout)]
+            if level == "top" and spine is not None:
+                inside = [side for side, channel in channels.items() if overlap(box, channel)]
+                if inside:
+                    found.append(f"in the {inside[0]} channel")
+                elif box[0] < spine[0] or box[2] > spine[1]:
+                    found.append("outside the spine")
+            for place in found:
+                places[place] = places.get(place, 0) + 1
+        faults += [f"spare_{index} {place} ({count} cells)" for place, count in places.items()]
+
+    detail = ""
+    if level == "slice":
+        if not srams:
+            faults.append("no SRAMs to set the lane bands")
+        else:
+            band = (die[3] - die[1]) / len(srams)
+            counts = [0] * len(srams)
+            for members in clusters.values():
+                y = centre(cluster_box(members))[1]
+                counts[min(len(srams) - 1, max(0, int((y - die[1]) // band)))] += 1
+            faults += [f"no cluster in lane band {lane}" for lane, count in enumerate(counts) if count == 0]
+            detail = f"clusters by lane band from south {' '.join(str(count) for count in counts)}"
+    elif not faults:
+        detail = "every cluster in the spine"
+
+    results.item("spares/region", not faults, "; ".join(part for part in (joined(faults), detail) if part))
+
+
+def check_spare_near(block, results, clusters, complete, count, radius_um):
+    register, bits = response_register(block)
+    if register is None:
+        results.item("spares/near", False, "no ring node response register (u_ring_node.ring_out_data bits 0 to 31)")
+        return
+    distances = sorted((microns(block, math.dist(centre(cluster_box(members)), register)), index)
+                       for index, members in clusters.items())
+    near = [index for distance, index in distances if distance <= radius_um and index in complete]
+    results.item("spares/near", len(near) >= count,
+                 f"{len(near)} complete clusters within {radius_um:g} um of the response register "
+                 f"({bits} bits, centre at {microns(block, register[0]):.3f} {microns(block, register[1]):.3f} um), "
+                 f"at least {count} required")
+    for distance, index in distances:
+        print(f"  spare_{index}  {distance:8.2f} um" + ("" if index in complete else "  incomplete"))
+
+
+def check_spares(block, results, level, required, near, halo_um, chains, most_used=None):
+    clusters, stray = spare_clusters(block)
+    complete = check_spare_clusters(results, clusters, stray, required)
+    if clusters:
+        check_spare_ties(block, results, clusters, most_used)
+        check_spare_scan(block, results, clusters, chains)
+        check_spare_region(block, results, clusters, halo_um, level)
+    else:
+        for item in ("spares/ties", "spares/scan", "spares/region"):
+            results.item(item, False, "no spare cells")
+    if near is not None:
+        check_spare_near(block, results, clusters, complete, int(near[0]), near[1])
+
+
+# -----------------------------------------------------------------------------
 # Perturbations
 # -----------------------------------------------------------------------------
 
@@ -469,9 +785,21 @@ def move_pin(block, term, side, layer):
     pin.setPlacementStatus("PLACED")
 
 
-def perturb(block, kind):
+def shift_cluster(members, x, y):
+    """Move a cluster as one piece so that its centre lands on (x, y)."""
+    old_x, old_y = centre(cluster_box(members))
+    for inst in members.values():
+        left, bottom = inst.getLocation()
+        inst.setLocation(int(left + x - old_x), int(bottom + y - old_y))
+
+
+def perturb(block, kind, near=None):
     """Damage a copy of the database in memory, so that a named check must fail."""
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
+    clusters, _ = spare_clusters(block)
+    if kind.startswith("spare_") and not clusters:
+        raise SystemExit(f"{kind}: no spare clusters to perturb")
+    first = next(iter(clusters.values()), {})
     if kind == "orientation":
         sram = srams[0]
         x, y = sram.getLocation()
@@ -502,11 +830,57 @@ def perturb(block, kind):
         if db.findLib("asap7sc7p5t_28_SL_1x_220121a") is None:
             home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
             odb.read_lef(db, f"{home}/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+        # odb refuses to swap a dont_touch cell, such as a spare, so the flag is lifted around the swap
         for inst in list(block.getInsts())[::2]:
             name = inst.getMaster().getName()
             flavour = block.getDb().findMaster(re.sub(r"_ASAP7_75t_[LR]$", "_ASAP7_75t_SL", name))
             if flavour is not None and flavour.getName() != name and not is_filler(flavour):
+                kept = inst.isDoNotTouch()
+                inst.setDoNotTouch(False)
                 inst.swapMaster(flavour)
+                inst.setDoNotTouch(kept)
+    elif kind == "spare_missing":
+        victim = first.get("nand1") or next(iter(first.values()))
+        victim.setDoNotTouch(False)
+        odb.dbInst.destroy(victim)
+    elif kind == "spare_scan":
+        gate = next(inst for role, inst in sorted(first.items()) if role != "tie")
+        gate.setDoNotTouch(False)
+        ports = sorted((term for term in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", term.getName())),
+                       key=lambda term: int(re.findall(r"\d+", term.getName())[0]))
+        next(term for term in gate.getITerms() if term.isInputSignal()).connect(ports[0].getNet())
+    elif kind == "spare_used":
+        # Two gates of the first cluster in series, as a metal change would wire them
+        gates = [inst for role, inst in sorted(first.items()) if role != "tie"][:2]
+        for gate in gates:
+            gate.setDoNotTouch(False)
+        net = odb.dbNet_create(block, "perturbed_use")
+        next(term for term in gates[0].getITerms() if term.isOutputSignal()).connect(net)
+        next(term for term in gates[1].getITerms() if term.isInputSignal()).connect(net)
+    elif kind == "spare_region":
+        slices = sorted((box_of(inst.getBBox()) for inst in block.getInsts()
+                         if inst.getMaster().getName() == SLICE_MASTER), key=lambda box: (box[0], box[1]))
+        if slices:
+            # Into the channel between the two west slices
+            south, north = slices[0], slices[1]
+            shift_cluster(first, (south[0] + south[2]) / 2, (south[3] + north[1]) / 2)
+        else:
+            # Against the east edge of the first SRAM, inside any halo
+            box = box_of(srams[0].getBBox())
+            width = cluster_box(first)[2] - cluster_box(first)[0]
+            shift_cluster(first, box[2] + width / 2, (box[1] + box[3]) / 2)
+    elif kind == "spare_near":
+        register, _ = response_register(block)
+        if near is None or register is None:
+            raise SystemExit("spare_near needs --spares-near and the response register")
+        die = box_of(block.getDieArea())
+        reach = near[1] * block.getDbUnitsPerMicron()
+        row = cluster_box(first)[3] - cluster_box(first)[1]
+        far = die[1] + 2 * row if register[1] > (die[1] + die[3]) / 2 else die[3] - 2 * row
+        for members in clusters.values():
+            x, y = centre(cluster_box(members))
+            if math.dist((x, y), register) <= reach:
+                shift_cluster(members, x, far)
     elif kind == "utilization":
         die = block.getDieArea()
         core = block.getCoreArea()
@@ -533,8 +907,15 @@ def main():
     parser.add_argument("--legal", action="store_true",
                         help="the database is legalized, so every cell must keep out of the halos; else rows and fixed cells only")
     parser.add_argument("--slvt", type=float, help="largest SLVT share of the cells in percent")
-    parser.add_argument("--perturb", help="orientation, keepout, pin_side, layer, scan_flop, chain, slvt or utilization")
+    parser.add_argument("--spares", type=int, metavar="N", help="check the spare cells, with at least N complete clusters")
+    parser.add_argument("--spares-used", type=int, metavar="MAX", help="at most MAX spare gates in use (0 on a base revision)")
+    parser.add_argument("--spares-near", nargs=2, type=float, metavar=("COUNT", "UM"),
+                        help="top: at least COUNT complete clusters within UM of the ring node response register")
+    parser.add_argument("--perturb", help="orientation, keepout, pin_side, layer, scan_flop, chain, slvt, utilization, "
+                                          "spare_missing, spare_used, spare_scan, spare_region or spare_near")
     args = parser.parse_args()
+    if args.spares_near is not None and (args.level != "top" or args.spares is None):
+        parser.error("--spares-near needs --level top and --spares")
 
     results = Results()
     db = odb.dbDatabase.create()
@@ -546,7 +927,7 @@ def main():
         return 1
     settings = read_settings(args.settings)
     if args.perturb:
-        perturb(block, args.perturb)
+        perturb(block, args.perturb, args.spares_near)
 
     if args.limits:
         top_layer, supply_layer = routing_limits(args.limits)
@@ -572,7 +953,8 @@ def main():
             results.item("floorplan/utilization", False, "no band given")
         check_macros(block, results, halo, args.legal, outer_sides=("west", "north"), pin_side_wanted="east")
         check_pins(block, results, lambda name: "east")
-        check_chains(block, results, SLICE_CHAINS, {})
+        chains = SLICE_CHAINS
+        check_chains(block, results, chains, {})
     else:
         check_macros(block, results, halo, args.legal)
         check_pins(block, results, lambda name: next((side for prefix, side in TOP_PIN_SIDES.items()
@@ -585,6 +967,9 @@ def main():
                 chains[2 * index + lane] = domain
                 through[2 * index + lane] = [f"u_slice{index}/scan_in[{lane}]"]
         check_chains(block, results, chains, through)
+
+    if args.spares is not None:
+        check_spares(block, results, args.level, args.spares, args.spares_near, halo, chains, args.spares_used)
 
     print(f"{results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
