@@ -9,8 +9,9 @@ the specification found later, while the bench was written. Rows T come from
 a third review, of the plan at two users per slice. Rows M record the
 mutants that survived the draws, M1 to M5 at two users per slice and M6 to M9
 at three, with the reason no test catches them. Rows V come from a review of
-the twelve-user derivative's plan before its layout, and rows W from a second
-review of that plan by a reviewer who had no part in it.
+the twelve-user derivative's plan before its layout, and rows U from a second
+review of that plan by a reviewer who had no part in it. Rows W come from the
+review of the spare cells and the first metal-only ECO of release 1.2.
 
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | Id   | Failing case                                   | Severity  | Fix or reason for none                     | Covered by                       |
@@ -223,7 +224,7 @@ review of that plan by a reviewer who had no part in it.
 |      | bar.                                           |           | top, to be tightened to the built          |                                  |
 |      |                                                |           | outlines.                                  |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W1   | The per-user limits of 0.164 (1.2 GHz) and     | moderate  | The plan gives the per-user limit as (4    | plan 17.9 (text), +test=underrun |
+| U1   | The per-user limits of 0.164 (1.2 GHz) and     | moderate  | The plan gives the per-user limit as (4    | plan 17.9 (text), +test=underrun |
 |      | 0.171 (1.152 GHz) kept the eight-user segment  |           | f_axis / f_core - 8U / T_strobe) / U,      | and +test=workload at twelve     |
 |      | load, sigma = 0.004. Twelve users with one     |           | which is 0.163 and 0.170 for strobes every | users                            |
 |      | segment each per strobe every 2,000 clocks     |           | 2,000 clocks. The 0.164 and 0.171 need     |                                  |
@@ -234,7 +235,7 @@ review of that plan by a reviewer who had no part in it.
 |      | after about 34,000 clocks. The 10,026-clock    |           |                                            |                                  |
 |      | workload never shows it.                       |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W2   | make measure-1200 holds the 1.2 GHz slice to   | minor     | The plan states the band that make         | make measure-1200 on the         |
+| U2   | make measure-1200 holds the 1.2 GHz slice to   | minor     | The plan states the band that make         | make measure-1200 on the         |
 |      | 55 to 57%, and the derivative's base is        |           | measure-1200 holds and the headroom over   | derivative, ECO round record     |
 |      | expected at 55.9 to 56.0%, about one point     |           | the base, about one point against 1.5 in   | (runs/eco12_slice_1.rst)         |
 |      | (139 um2) below the top of the band. One round |           | the eight-user design. The record of each  |                                  |
@@ -244,7 +245,7 @@ review of that plan by a reviewer who had no part in it.
 |      | not counted in the 3% rule, yet they add area  |           |                                            |                                  |
 |      | too.                                           |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W3   | No CI run checked the derivative's floorplan.  | minor     | ci-derivative places the derivative slice  | CI floorplan check of the        |
+| U3   | No CI run checked the derivative's floorplan.  | minor     | ci-derivative places the derivative slice  | CI floorplan check of the        |
 |      | make ci placed only the eight-user slice, and  |           | globally and runs the floorplan and scan   | derivative slice after global    |
 |      | ci-derivative stopped at synthesis. A lane 2   |           | check on it. The plan gives the band, 51   | placement (make ci-derivative)   |
 |      | SRAM off the 2.16 um grid, or                  |           | to 55%, around the 53.0% that the slice    |                                  |
@@ -254,7 +255,7 @@ review of that plan by a reviewer who had no part in it.
 |      | derivative also had no placed utilization      |           |                                            |                                  |
 |      | band.                                          |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W4   | ID reads 32'h464C_4D01 at both sizes and no    | minor     | None in the RTL, which is frozen. ID stays | none (documented probe)          |
+| U4   | ID reads 32'h464C_4D01 at both sizes and no    | minor     | None in the RTL, which is frozen. ID stays | none (documented probe)          |
 |      | field shows U, yet software must choose the    |           | as released, so that the eight-user        |                                  |
 |      | per-user rate and 8 or 12 status bits. The     |           | netlist is unchanged. The interface        |                                  |
 |      | only probe, writing 32'hFFFF_FFFF to           |           | documents the probe and allows it only     |                                  |
@@ -264,7 +265,7 @@ review of that plan by a reviewer who had no part in it.
 |      | every user with a staged segment and sets      |           |                                            |                                  |
 |      | MISSED_EPOCH for the others.                   |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W5   | The top's own drop estimate took 52 mW for     | minor     | The plan states that the estimate takes    | signoff run (ir) on both         |
+| U5   | The top's own drop estimate took 52 mW for     | minor     | The plan states that the estimate takes    | signoff run (ir) on both         |
 |      | each slice, the older three-user slice's 52.5  |           | the derivative slice's power from that     | derivative tops,                 |
 |      | mW rounded down. The 1.2 GHz slice draws 1.042 |           | slice's own sign-off run                   | flm12_top_signoff_1              |
 |      | x 52.5 = 54.7 mW, so a top grid built to       |           | (TOP_SLICE_POWER_MW).                      |                                  |
@@ -273,7 +274,7 @@ review of that plan by a reviewer who had no part in it.
 |      | misses the 1.8% build rule, though it stays    |           |                                            |                                  |
 |      | under the 2% share.                            |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W6   | The interface gave the chip write bus as       | wording   | Text corrected. The 1,000 ps budget holds  | text                             |
+| U6   | The interface gave the chip write bus as       | wording   | Text corrected. The 1,000 ps budget holds  | text                             |
 |      | running to the far edge of the east slices,    |           | either way.                                |                                  |
 |      | about 160 um, and 33.7 um longer in the        |           |                                            |                                  |
 |      | twelve-user die. The bus ends at the east      |           |                                            |                                  |
@@ -281,7 +282,7 @@ review of that plan by a reviewer who had no part in it.
 |      | 97.58 and 114.43 um), so its longest path from |           |                                            |                                  |
 |      | the west die edge is about 131 um and 150 um.  |           |                                            |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W7   | The outline formula of plan 17.3 showed 107    | wording   | The formula shows the 105.8 um2 of taps    | text                             |
+| U7   | The outline formula of plan 17.3 showed 107    | wording   | The formula shows the 105.8 um2 of taps    | text                             |
 |      | um2 of taps, which gives 13,916 um2, not the   |           | that the floorplan script sizes with. 17.6 |                                  |
 |      | 13,914 um2 stated. By the stated rule (56%     |           | gives the script's own formula, which      |                                  |
 |      | over the die height less the channels) the     |           | yields 9.4 um, and 11.1 says that the die  |                                  |
@@ -292,11 +293,41 @@ review of that plan by a reviewer who had no part in it.
 |      | only.                                          |           | ending 31 clocks before the segment's own  |                                  |
 |      |                                                |           | strobe).                                   |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
-| W8   | The note at the end of interface 8.3 (with     | wording   | The figure is dropped, since no run record | text                             |
+| U8   | The note at the end of interface 8.3 (with     | wording   | The figure is dropped, since no run record | text                             |
 |      | twelve users, some users missed a strobe when  |           | holds it. The comments of the settings and |                                  |
 |      | the last beat came fewer than about 13 core    |           | sign-off files are corrected in those      |                                  |
 |      | clocks before it) named no run. A settings     |           | files.                                     |                                  |
 |      | comment gave the growth of the eight-user      |           |                                            |                                  |
 |      | cells as 1.04, and the derivative's 1.2 GHz    |           |                                            |                                  |
 |      | configurations gave the eight-user ECO counts. |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W1   | A cluster with a scan-less flip-flop, clock    | serious   | The cluster holds no flip-flop. A fix that | make measure and make            |
+|      | and data tied, fails the scan rules at every   |           | needs a new register takes a base-layer    | measure-1200 (spares/scan,       |
+|      | level (a non-scan master, no clock from a      |           | change.                                    | scan/flops), make scan-sim on    |
+|      | port, on no chain), and a fix that used it     |           |                                            | every level and revision         |
+|      | would add an unscanned register without reset. |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W2   | Keeping the released databases byte-identical  | serious   | Release 1.2 is a new frozen base. The RTL  | synthesized netlists compared    |
+|      | is impossible once the spare stage changes     |           | and the synthesized netlists are           | with release 1.1 (md5), frozen   |
+|      | every level's placement, tree and routing, and |           | unchanged, release 1.1 rebuilds from its   | checks of the 1.2 GHz and metal  |
+|      | measured against release 1.1 every cell would  |           | own commit, and the 1.2 GHz rounds and the | configurations                   |
+|      | move, far over the 3% rule.                    |           | metal ECO start from the spared bases.     |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W3   | The four-state testbench counts ID responses   | serious   | The metal patch holds the four-state       | make four-state-meco, measure-   |
+|      | equal to 32'h464C_4D01, so on the metal        |           | testbench and the model's register values  | meco, scan-sim-meco and flat-    |
+|      | revision it counts none and fails, and only    |           | with the RTL and the bench. The own checks | timing-meco                      |
+|      | sign-off runs were planned there.              |           | run on each metal revision.                |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W4   | On the twelve-user top the router reads the    | serious   | The metal ECO takes the clock nets' rule   | eco/meco1/meco.py                |
+|      | clock nets' non-default rule afresh on a       |           | off before pin access on every top and     | (require_clean_route), routing   |
+|      | routed database and holds 60 to 68 spacing     |           | stops unless the router's violation report | and drc of the four metal        |
+|      | violations that it never clears, so an         |           | is empty. Its record gives the clock-pin   | configurations                   |
+|      | incremental metal route would end with         |           | slew.                                      |                                  |
+|      | violations.                                    |           |                                            |                                  |
++------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
+| W5   | The change was sized at about ten gates. The   | minor     | Corrected. At least six clusters (about 60 | make measure (spares/near),      |
+|      | 8-bit decode of 0x03 with its access           |           | gates) sit within 20 um of the ring node's | meco1_changes.rpt of each metal  |
+|      | qualifier, two cells per OR-ed bit and the     |           | response register, and each metal ECO      | revision                         |
+|      | ID's two bits come to 20 to 30 two-input       |           | record lists the spares used with their    |                                  |
+|      | gates.                                         |           | distance.                                  |                                  |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+

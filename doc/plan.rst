@@ -1413,8 +1413,119 @@ that its upsizing adds.
 SLVT cells are at most 20% of each level's cells in the base revision and at
 most 28% after the ECO rounds, as in the eight-user design (Section 14).
 
+-------------------------------------------
+18. Spare cells and metal revision 1
+-------------------------------------------
+
+Release 1.2 carries spare gates at every level of both sizes, so that a
+functional fix after base-layer tape-out can be made in metal alone. The RTL
+and the synthesized netlists are those of release 1.1, but every level is
+placed, given its tree and routed again with the spares, so release 1.2 is a
+new frozen base. The 1.2 GHz rounds and the metal ECO start from the spared
+bases, and release 1.1 rebuilds from its own commit.
+
+18.1 Clusters
+~~~~~~~~~~~~~
+
+Spares are placed in clusters of a fixed mix, listed below. Every cell is
+LVT, the flavour of most of the logic, so that a fix on a core path can still
+meet 833 ps.
+
+============ ===== ============
+Cell         Count Width (um)
+============ ===== ============
+INVx2        2     0.216
+BUFx2        1     0.270
+NAND2x1      2     0.324
+NOR2x1       2     0.324
+AOI22x1      1     0.540
+OAI22x1      1     0.540
+XOR2x1       1     0.648
+TIELOx1      1     0.162
+============ ===== ============
+
+A cluster is 3.888 um long in one row, 1.050 um2. The tie cell stands in its
+middle and drives every input of the ten gates, and the outputs are left
+open. The cells and the tie net carry dont_touch, so repair and the tree
+leave them alone. A cluster holds no flip-flop. Under full scan every
+register must be a scan cell on a chain and clocked by the tree, so a spare
+register would be a clock and scan load for its whole life, and a tied one
+fails the scan rules at once. A fix that needs a new register takes a
+base-layer change.
+
+18.2 Placement
+~~~~~~~~~~~~~~
+
+The spare stage runs after global placement and before the scan chains are
+stitched. Detailed placement then legalizes the clusters with the logic, and
+the ECO rounds lock them. The stage finds the rows by query, which are
+already cut around each SRAM and its halo. The slice's clusters stand on a
+grid over the core, and the top's in the spine between the west and east
+slices, out of the channels. Each band of the grid spreads its columns along
+the free length of the row at its middle. The counts are about 1% of each
+level's cell area at global placement, as given in the following table.
+
+=============== ============== ======== ============ ==================
+Level           Cells (um2)    Grid     Near ring    Clusters (cells)
+=============== ============== ======== ============ ==================
+Slice, 8 users  4,372          6 x 7    none         42 (462)
+Slice, 12 users 6,488          6 x 10   none         60 (660)
+Top, 8 users    1,133          2 x 3    6            12 (132)
+Top, 12 users   1,521          2 x 5    6            16 (176)
+=============== ============== ======== ============ ==================
+
+The first metal change lands in the ring node's response register
+(``ring_out_data[31:0]``), so six of the top's clusters, 60 gates, stand in
+two columns on rows ten apart around the centre of its 32 bits, within about
+4 um of it. The spares add 0.44 and 0.45 points of utilization to the slices,
+which must still route at 55 to 57% within their frozen outlines of 9,444 and
+13,942 um2.
+
+18.3 Metal revision 1
+~~~~~~~~~~~~~~~~~~~~~
+
+The first functional change after freeze adds the read-only ``CAPABILITY``
+register at ring address 0x03 and moves the revision byte of ``ID`` from 1
+to 2 (Jishui-FLM Interface, Section 4.5). It is constant data selected in
+the ring node's response multiplexer, in the ring domain at 10 ns, with no
+new register and no crossing. The change is kept as patches in ``eco/meco1``
+to the RTL, the bench, the reference model and the four-state testbench,
+which make applies to a copy of the sources. The frozen RTL stays as it is.
+
+In the base, the response register loads 0 into every ``CAPABILITY`` bit at
+address 0x03 and the base ``ID`` at 0x00. Each changed bit's new input is
+therefore the old input XOR an address term, exactly:
+
+============ =========================================================
+Term         Function
+============ =========================================================
+execute_ok   in_valid, command bit 1 clear, node 1, a[7:2] = 0, no ring reset
+term_3       execute_ok and a[1:0] = 3, XOR-ed into every set CAPABILITY bit
+term_0       execute_ok and a[1:0] = 0, XOR-ed into ID bits 0 and 1
+============ =========================================================
+
+The terms take 21 two-input gates and inverters from the flip-flops' QN
+outputs, and each changed bit one XOR2, 26 gates at eight users (bits 3, 9
+and 14 with ID bits 0 and 1) and 28 at twelve (bits 2, 3, 8, 9 and 14). The
+script ``eco/meco1/meco.py`` takes the nearest unused spares of each kind,
+clears their dont_touch and rewires them. It takes the clock nets'
+non-default rule off before pin access, because a routed top read afresh
+holds that rule's double spacing at places that the router cannot clear
+(60 to 68 on the derivative top). It then destroys the wires of every net
+that it touched and routes them incrementally. It stops if the router's
+violation report is not empty. No cell is added, removed, moved or resized,
+and the fill stays, so the base layers are those of the base. The slices are
+untouched in the metal revision.
+
+Each revision and size has its own metal configuration,
+``signoff/jishui_flm_meco1.toml``, ``jishui_flm_1200_meco1.toml``,
+``jishui_flm12_meco1.toml`` and ``jishui_flm12_1200_meco1.toml``, on the
+locked top limits of its size. Each keeps the base layers, pins, pin order,
+outline and clock tree of its revision's routed top, proves the final
+netlist equal to the patched RTL's own synthesis, and runs the patched bench.
+
 -------------------
-18. Open figures
+19. Open figures
 -------------------
 
 The figures below are estimates until the source named replaces them. Each is
