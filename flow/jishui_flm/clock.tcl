@@ -164,6 +164,98 @@ proc repair_clock_slew {roots cell limit} {
     return $repaired
 }
 
+# Groups of pins in which every pin lies within distance (um, Manhattan) of
+# another pin of its group, in the order of the pins given
+proc place_groups {iterms distance} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$distance * $dbu}]
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set owner [lrepeat [llength $iterms] -1]
+    set groups {}
+    for {set start 0} {$start < [llength $iterms]} {incr start} {
+        if {[lindex $owner $start] >= 0} continue
+        set members [list $start]
+        lset owner $start [llength $groups]
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            lassign [lindex $points [lindex $members $index]] x y
+            for {set other 0} {$other < [llength $iterms]} {incr other} {
+                if {[lindex $owner $other] >= 0} continue
+                lassign [lindex $points $other] ox oy
+                if {abs($x - $ox) + abs($y - $oy) <= $reach} {
+                    lset owner $other [llength $groups]
+                    lappend members $other
+                }
+            }
+        }
+        lappend groups [lmap member [lsort -integer $members] {lindex $iterms $member}]
+    }
+    return $groups
+}
+
+# The tree builder leaves a cluster of one register on its branch net with
+# no leaf buffer. The router then takes the whole branch for a leaf net and
+# routes it on M2 and M3, below the clock layers. The builder also fills a
+# few leaf clusters with registers far from the rest. Registers on a branch
+# net, and registers farther than reach (um) from their leaf buffer, get a
+# leaf buffer of their own at their centre, fed from the branch, so that
+# they keep the depth of the other leaves.
+proc repair_leaves {roots cell reach diameter} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach root $roots {
+        foreach net [tree_nets [[$block findBTerm $root] getNet]] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set buffers 0
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+                    incr buffers
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+            if {![llength $sinks]} continue
+
+            # Registers on a branch hang on it through a buffer. Far registers
+            # of a leaf move to a buffer beside them on the leaf's own feed.
+            if {$buffers} {
+                set feed $net
+                set moved $sinks
+            } else {
+                set input [[$driver getInst] findITerm A]
+                if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+                set feed [$input getNet]
+                lassign [$driver getAvgXY] found dx dy
+                set moved {}
+                foreach iterm [lsort -command compare_iterms $sinks] {
+                    lassign [$iterm getAvgXY] found x y
+                    if {abs($x - $dx) + abs($y - $dy) > $reach * $dbu} { lappend moved $iterm }
+                }
+            }
+            if {![llength $moved]} continue
+            foreach group [place_groups [lsort -command compare_iterms $moved] $diameter] {
+                lassign [centre $group] x y
+                set buffer [clock_buffer clock_leaf$added $cell [expr {$x / $dbu}] [expr {$y / $dbu}]]
+                [$buffer findITerm A] connect $feed
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect [[$buffer findITerm Y] getNet]
+                }
+                puts [format "Leaf repair %-14s %3d sinks from %s" [$buffer getName] [llength $group] [$net getName]]
+                incr added
+            }
+        }
+    }
+    return $added
+}
+
+proc compare_iterms {a b} {
+    return [string compare [iterm_name $a] [iterm_name $b]]
+}
+
 # Slice clock trunk: one buffer in the spine at the die's mid-height, fed
 # from the net given, and one at each pair of slice clock pins, north and
 # south, which the two slices of a row face across the spine. A row farther

@@ -64,11 +64,22 @@ foreach port $::env(TOP_SCAN_TAP_PORTS) {
     incr index
 }
 
+# A group whose registers lie apart gets a tap for each place. One tap at
+# the centre of the ring's registers on the twelve-user die stood 12 um from
+# the 37 of them at the north edge and drove them all through one wire.
+set tap_groups [dict create]
 dict for {name group} $port_groups {
     lassign $group clock ports advance
-    set port_registers($name) [port_registers [get_ports $ports]]
-    if {![llength $port_registers($name)]} { error "no port registers behind $ports" }
-    foreach iterm $port_registers($name) { $iterm disconnect }
+    set registers [port_registers [get_ports $ports]]
+    if {![llength $registers]} { error "no port registers behind $ports" }
+    foreach iterm $registers { $iterm disconnect }
+    set index 0
+    foreach part [place_groups $registers $::env(TOP_CLUSTER_DIAMETER)] {
+        set part_name [expr {$index ? "$name$index" : $name}]
+        set port_registers($part_name) $part
+        dict set tap_groups $part_name $group
+        incr index
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -88,6 +99,8 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter $::env(TOP_CLUSTER_DIAMETER) \
     -dont_use_dummy_load \
     -repair_clock_nets
+
+puts "Leaf repairs: [repair_leaves $::clock_ports BUFx8_ASAP7_75t_SL $::env(TOP_LEAF_REACH) $::env(TOP_CLUSTER_DIAMETER)]"
 
 # The root of each register tree, which its port feeds so far
 foreach clock $::clock_ports {
@@ -171,7 +184,7 @@ foreach clock {clk_core clk_axis} {
 # domain, through a driver there and a tap at their mouth. The driver then
 # moves up the balance's chain and delay stages go ahead of the tap, until
 # the registers switch the advance ahead of the tree.
-dict for {name group} $port_groups {
+dict for {name group} $tap_groups {
     set clock [lindex $group 0]
     set feed [$register_root($clock) getNet]
     lassign [centre $port_registers($name)] x y
@@ -183,7 +196,7 @@ refresh_timing
 # A driver fed higher up the chain sees a slower edge, so the slew is
 # repaired again and the taps timed once more
 for {set pass 0} {$pass < 2} {incr pass} {
-    dict for {name group} $port_groups {
+    dict for {name group} $tap_groups {
         lassign $group clock ports advance
         set registers [register_mean $clock 1]
         set target [expr {$registers - $advance}]
