@@ -23,6 +23,7 @@ include flow/flm_slice/flm_slice.mk
 -include flow/jishui_flm.mk
 -include flow/checks.mk
 -include eco/eco.mk
+-include eco/meco1/meco.mk
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -56,7 +57,7 @@ all:
 # start: two makes unpacking the same Liberty file at once collide on its
 # temporary copy
 .PHONY: shared-files
-shared-files: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
+shared-files: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) meco-sources
 
 synth: slice-synth $(TOP_SYNTH)
 
@@ -84,11 +85,13 @@ define handoff_level
 	cp flow/$(2)/scan_shift.sdc $(3)/$(2)_scan_shift.sdc
 endef
 
-handoff: slice-views top-views eco-top
+handoff: slice-views top-views eco-top meco meco-1200
 	$(call handoff_level,$(SLICE_BUILD),$(SLICE),$(HANDOFF)/$(SLICE_CONFIG),flow/$(SLICE)/func.sdc)
 	$(call handoff_level,$(TOP_BUILD),$(TOP),$(HANDOFF)/$(TOP_CONFIG),flow/$(TOP)/func.sdc)
 	$(call handoff_level,$(ECO_SLICE),$(SLICE),$(HANDOFF)/$(SLICE_CONFIG)_1200,$(ECO_SLICE_SDC))
 	$(call handoff_level,$(ECO_TOP),$(TOP),$(HANDOFF)/$(TOP_CONFIG)_1200,$(ECO_TOP_SDC))
+	$(call handoff_level,$(MECO_TOP),$(TOP),$(HANDOFF)/$(TOP_CONFIG)_meco1,flow/$(TOP)/func.sdc)
+	$(call handoff_level,$(MECO_TOP_1200),$(TOP),$(HANDOFF)/$(TOP_CONFIG)_1200_meco1,$(ECO_TOP_SDC))
 	@ls -l $(HANDOFF)/$(SLICE_CONFIG)* $(HANDOFF)/$(TOP_CONFIG)*
 
 # -----------------------------------------------------------------------------
@@ -102,48 +105,59 @@ handoff: slice-views top-views eco-top
 SLICE_ROUTED_BAND ?= 55 57
 SLVT_LIMIT        ?= 20
 
-# $(call measure_levels,SLICE ODB,TOP ODB,SLVT LIMIT)
+# Spare clusters of each level: the grid, and at the top the group beside
+# the ring node's response register, within 20 um
+SLICE_SPARES = --spares $$(( $(word 1,$(SLICE_SPARE_GRID)) * $(word 2,$(SLICE_SPARE_GRID)) ))
+TOP_SPARES   = --spares $$(( $(word 1,$(TOP_SPARE_GRID)) * $(word 2,$(TOP_SPARE_GRID)) + $(TOP_SPARE_NEAR) )) \
+               --spares-near $(TOP_SPARE_NEAR) 20
+
+# $(call measure_levels,SLICE ODB,TOP ODB,SLVT LIMIT,TOP SPARE GATES IN USE):
+# no spare gate is in use but in a metal revision's top
 measure_levels = \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level slice \
 	    --odb $(1) --settings flow/flm_slice/flm_slice.mk \
 	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
 	    --layers-proc set_slice_layers --limits signoff/$(SLICE_CONFIG).limits.toml \
-	    --util $(SLICE_ROUTED_BAND) --slvt $(3) --legal || status=1; \
+	    --util $(SLICE_ROUTED_BAND) --slvt $(3) --legal $(SLICE_SPARES) --spares-used 0 || status=1; \
 	openroad -python -exit -threads $(THREADS) tests/check_floorplan.py --level top \
 	    --odb $(2) --settings flow/jishui_flm.mk --settings flow/common/platform.tcl \
 	    --layers-proc set_top_layers --limits signoff/$(TOP_CONFIG).limits.toml \
-	    --halo 1.08 1.08 --slvt $(3) --legal || status=1
+	    --halo 1.08 1.08 --slvt $(3) --legal $(TOP_SPARES) $(if $(4),--spares-used $(4)) || status=1
 
 .PHONY: measure-1200
 
 measure:
 	@status=0; \
-	$(call measure_levels,$(SLICE_BUILD)/final.odb,$(TOP_BUILD)/final.odb,$(SLVT_LIMIT)); \
+	$(call measure_levels,$(SLICE_BUILD)/final.odb,$(TOP_BUILD)/final.odb,$(SLVT_LIMIT),0); \
 	exit $$status
 
 measure-1200:
 	@status=0; \
-	$(call measure_levels,$(ECO_SLICE)/final.odb,$(ECO_TOP)/final.odb,$(ECO_SLVT_SHARE)); \
+	$(call measure_levels,$(ECO_SLICE)/final.odb,$(ECO_TOP)/final.odb,$(ECO_SLVT_SHARE),0); \
 	exit $$status
 
 # Both sizes, each with both revisions of every level from RTL to GDS and
-# views, then sign-off of its four configurations and the project's own
-# checks. Each slice run comes before its top's, which reads the slice's
-# report. Every step runs even when an earlier one fails.
+# views and the metal revision of each top, then sign-off of its six
+# configurations and the project's own checks. In each revision the slice
+# runs first, since both tops read its report, then the base top and its
+# metal revision. Every step runs even when an earlier one fails.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 CI_OUT         := $(BUILD)/signoff
 SIZE_FAILED    := $(CI_OUT)/failed_users$(USERS_PER_SLICE)
 
-# $(call signoff_pair,SLICE CONFIG,TOP CONFIG): in the background, output to
-# a log in the run's folder
-signoff_pair = \
-	{ signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) \
-	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(SIZE_FAILED); \
-	  signoff run signoff/$(2).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(2) \
-	    > $(CI_OUT)/$(2).log 2>&1 || echo $(2) >> $(SIZE_FAILED); } &
+# $(call signoff_one,CONFIG): one configuration, output to a log in the
+# run's folder
+signoff_one = \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) \
+	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(SIZE_FAILED)
 
-SIZE_CONFIGS := $(SLICE_CONFIG) $(TOP_CONFIG) $(SLICE_CONFIG)_1200 $(TOP_CONFIG)_1200
+# $(call signoff_chain,SLICE CONFIG,TOP CONFIG,METAL CONFIG): in the background
+signoff_chain = \
+	{ $(call signoff_one,$(1)); $(call signoff_one,$(2)); $(call signoff_one,$(3)); } &
+
+SIZE_CONFIGS := $(SLICE_CONFIG) $(TOP_CONFIG) $(TOP_CONFIG)_meco1 \
+                $(SLICE_CONFIG)_1200 $(TOP_CONFIG)_1200 $(TOP_CONFIG)_1200_meco1
 
 signoff:
 	@$(call both_sizes,signoff-size)
@@ -151,8 +165,8 @@ signoff:
 signoff-size: handoff
 	@status=0; \
 	mkdir -p $(CI_OUT); rm -f $(SIZE_FAILED); \
-	$(call signoff_pair,$(SLICE_CONFIG),$(TOP_CONFIG)) \
-	$(call signoff_pair,$(SLICE_CONFIG)_1200,$(TOP_CONFIG)_1200) \
+	$(call signoff_chain,$(SLICE_CONFIG),$(TOP_CONFIG),$(TOP_CONFIG)_meco1) \
+	$(call signoff_chain,$(SLICE_CONFIG)_1200,$(TOP_CONFIG)_1200,$(TOP_CONFIG)_1200_meco1) \
 	wait; \
 	for config in $(SIZE_CONFIGS); do \
 	    echo "== signoff run signoff/$$config.toml"; cat $(CI_OUT)/$$config.log; done; \
@@ -164,6 +178,10 @@ signoff-size: handoff
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory flat-timing-1200 || status=1; \
+	$(MAKE) --no-print-directory measure-meco || status=1; \
+	$(MAKE) --no-print-directory scan-sim-meco || status=1; \
+	$(MAKE) --no-print-directory four-state-meco || status=1; \
+	$(MAKE) --no-print-directory flat-timing-meco || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -175,9 +193,9 @@ signoff-size: handoff
 # The twelve-user derivative gets its function runs and the constraint checks
 # on its synthesized netlists; its mutants and coverage run in make signoff.
 
-.PHONY: ci-function ci-early ci-floorplan ci-model ci-derivative
+.PHONY: ci-function ci-early ci-floorplan ci-model ci-derivative ci-meco
 
-ci: ci-function slice-ci $(TOP_CI) ci-early ci-floorplan ci-model ci-derivative
+ci: ci-function slice-ci $(TOP_CI) ci-early ci-floorplan ci-model ci-derivative ci-meco
 
 ci-function:
 	signoff lock
@@ -201,7 +219,7 @@ ci-floorplan: slice-global-place
 	    --odb $(SLICE_BUILD)/stitch.odb --settings flow/flm_slice/flm_slice.mk \
 	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
 	    --layers-proc set_slice_layers --limits signoff/flm_slice.limits.toml \
-	    --util $(CI_UTILIZATION_BAND) --slvt $(SLVT_LIMIT)
+	    --util $(CI_UTILIZATION_BAND) --slvt $(SLVT_LIMIT) $(SLICE_SPARES) --spares-used 0
 	python3 -m pytest -q tests/test_check_floorplan.py
 
 # Derivative slice after global placement: a band around the 53.0% that it
@@ -222,7 +240,12 @@ ci-derivative:
 	    --odb $(BUILD)/flm12_slice/stitch.odb --settings flow/flm_slice/flm_slice.mk \
 	    --settings flow/flm_slice/floorplan.py --settings flow/common/platform.tcl \
 	    --layers-proc set_slice_layers --limits signoff/flm12_slice.limits.toml \
-	    --util $(CI_DERIVATIVE_BAND) --slvt $(SLVT_LIMIT)
+	    --util $(CI_DERIVATIVE_BAND) --slvt $(SLVT_LIMIT) --spares 60 --spares-used 0
+
+# Metal revision 1: the patched RTL and bench of the eight-user top
+ci-meco: meco-sources
+	signoff run signoff/jishui_flm_meco1.toml --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_jishui_flm_meco1
 
 ci-model:
 	python3 -m pytest -q model/test_flm_model.py tests/test_checks.py tests/test_flat_timing.py
