@@ -375,3 +375,46 @@ the clock nets before its detailed route, which otherwise holds that rule's
 double spacing against wires that it routed itself
 (``runs/eco12_top_1.rst``, section 4); the routed 1.2 GHz top's clock nets
 therefore carry no non-default rule in the database.
+
+-------------------------------------------
+13. Spare cells and metal revision 1
+-------------------------------------------
+
+From release 1.2 every level of both sizes carries spare gates, so that a
+functional fix after base-layer tape-out can be made in metal alone
+(Jishui-FLM Specification, Section 18). Release 1.2 is therefore a new base:
+the RTL and the synthesized netlists are release 1.1's, but every level was
+placed, given its tree and routed again. Release 1.1 rebuilds from its own
+commit.
+
+Each cluster is named ``spare_NN`` and holds ``spare_NN_inv0``,
+``spare_NN_inv1``, ``spare_NN_buf0``, ``spare_NN_nand0``, ``spare_NN_nand1``,
+``spare_NN_nor0``, ``spare_NN_nor1``, ``spare_NN_aoi0``, ``spare_NN_oai0``,
+``spare_NN_xor0`` and the tie cell ``spare_NN_tie``, whose net
+``spare_NN_low`` holds every gate input at 0. The gates and the tie nets
+carry dont_touch, which a fix must clear on what it uses before it rewires
+it. The counts are 42 clusters in the eight-user slice, 60 in the twelve-user
+slice, and 12 and 16 in the tops' spines, six of them beside the ring node's
+response register. No spare is a flip-flop, so a fix that needs a register
+takes a base-layer change.
+
+The first metal revision adds the ``CAPABILITY`` register and moves ``ID`` to
+32'h464C_4D02 (Jishui-FLM Interface, Section 4.5). It changes only the top of
+each size and revision, in spare gates and wires. Its names are listed
+below. The slices of a metal revision are those of its base revision, in
+database, abstract, timing models and GDS.
+
+=================== ====================================== ======================================
+Item                1.152 GHz                              1.2 GHz
+=================== ====================================== ======================================
+Eight users         ``signoff/jishui_flm_meco1.toml``,     ``signoff/jishui_flm_1200_meco1.toml``,
+                    ``build/handoff/jishui_flm_meco1``     ``build/handoff/jishui_flm_1200_meco1``
+Twelve users        ``signoff/jishui_flm12_meco1.toml``,   ``signoff/jishui_flm12_1200_meco1.toml``,
+                    ``build/handoff/jishui_flm12_meco1``   ``build/handoff/jishui_flm12_1200_meco1``
+Built by            ``make meco`` from the routed top      ``make meco-1200`` from the routed top
+=================== ====================================== ======================================
+
+The hand-off folders hold the files of Section 3 for the top. The sources of
+the metal revision are the patched copy that ``make meco-sources`` writes to
+``build/meco1/src``, with the design files of the four configurations beside
+it.
