@@ -34,7 +34,12 @@ include flow/flm_slice/flm_slice.mk
 # Both sizes side by side, each in a make of its own with its output in a log
 # under build/, then both logs. Each size's own targets build one size, the
 # eight-user design by default and the derivative with USERS_PER_SLICE=3.
-SIZES := 2 3
+# Each size's make runs two stages at a time where they are independent (a
+# slice's views beside its 1.2 GHz round, a top's round beside its metal
+# revision). Every stage keeps its own thread count, so the results do not
+# depend on it.
+SIZES      := 2 3
+SIZE_JOBS  ?= 2
 
 # $(call both_sizes,TARGET)
 both_sizes = \
@@ -42,7 +47,7 @@ both_sizes = \
 	$(MAKE) --no-print-directory shared-files || exit 1; \
 	rm -f $(BUILD)/$(1).failed; \
 	for size in $(SIZES); do \
-	    { $(MAKE) --no-print-directory USERS_PER_SLICE=$$size $(1) > $(BUILD)/$(1)_users$$size.log 2>&1 \
+	    { $(MAKE) --no-print-directory -j $(SIZE_JOBS) USERS_PER_SLICE=$$size $(1) > $(BUILD)/$(1)_users$$size.log 2>&1 \
 	      || echo $$size >> $(BUILD)/$(1).failed; } & \
 	done; \
 	wait; \
