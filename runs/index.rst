@@ -19,36 +19,48 @@ report excerpts in ``runs/excerpts``.
 
 The table lists every run that decided something.
 
-=================== ================ ========= ========= ====== ======== ===== ============ ================
-Run                 Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow DRC   Cells        Area (um2)
-=================== ================ ========= ========= ====== ======== ===== ============ ================
-slice_place_1       placed           -145.4    -23,736   n/a    n/a      n/a   54,291       6,716
-slice_place_2       placed           -10.8     -624.5    n/a    n/a      n/a   83,537       9,553
-slice_place_3       placed           +13.1     0         n/a    n/a      n/a   51,489       6,492
-slice_place_4       placed           +28.9     0         n/a    n/a      n/a   51,690       6,516
-slice_route_1       GDS and views    +27.8     0         +5.9   0        0     53,724       6,742
-top_place_1         placed           +96.5     0         n/a    n/a      n/a   8,303        n/a
-top_place_2         placed           +195.8    0         n/a    0        n/a   9,284        n/a
-top_route_1         GDS              -50.2     -95.3     +0.9   0        0     10,092       1,623
-slice_route_2       GDS and views    +22.0     0         +10.4  0        0     55,548       6,876
-slice_route_3       GDS and views    +27.0     0         +6.9   0        0     55,451       6,869
-top_route_2         clock tree       n/a       n/a       -3.8   n/a      n/a   n/a          n/a
-top_route_3         global route     n/a       n/a       n/a    17       n/a   n/a          n/a
-top_route_4         GDS and views    +74.7     0         +9.2   0        0     10,401       1,647
-slice_route_4       GDS and views    +50.8     0         +12.1  0        0     37,480       4,634
-slice_route_5       GDS and views    +39.7     0         +5.1   0        0     37,560       4,642
-top_route_5         GDS and views    +126.6    0         +9.1   0        0     7,725        1,224
-eco_slice_1         ECO, 833 ps      +26.0     0         +4.9   0        0     37,560       4,642
-eco_top_1           ECO, 833 ps      +93.4     0         +9.1   0        0     7,725        1,224
-flm12_slice_route_1 GDS and views    +39.8     0         +9.3   0        0     55,241       6,849
-flm12_slice_route_2 GDS and views    +41.5     0         +9.1   0        0     55,248       6,850
-eco12_slice_1       ECO, 833 ps      +25.6     0         +8.9   0        0     55,248       6,850
-flm12_top_route_1   GDS and views    +122.0    0         -2.7   0        0     10,472       1,654
-flm12_top_route_2   GDS and views    +119.3    0         +4.1   0        0     10,428       1,652
-flm12_top_route_3   GDS and views    +101.1    0         +6.6   0        0     10,511       1,659
-flm12_top_route_4   GDS and views    +128.7    0         +4.2   0        0     10,451       1,654
-eco12_top_1         ECO, 833 ps      +93.7     0         +5.1   0        0     10,453       1,655
-=================== ================ ========= ========= ====== ======== ===== ============ ================
+===================== ================ ========= ========= ====== ======== ===== ============ ================
+Run                   Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow DRC   Cells        Area (um2)
+===================== ================ ========= ========= ====== ======== ===== ============ ================
+slice_place_1         placed           -145.4    -23,736   n/a    n/a      n/a   54,291       6,716
+slice_place_2         placed           -10.8     -624.5    n/a    n/a      n/a   83,537       9,553
+slice_place_3         placed           +13.1     0         n/a    n/a      n/a   51,489       6,492
+slice_place_4         placed           +28.9     0         n/a    n/a      n/a   51,690       6,516
+slice_route_1         GDS and views    +27.8     0         +5.9   0        0     53,724       6,742
+top_place_1           placed           +96.5     0         n/a    n/a      n/a   8,303        n/a
+top_place_2           placed           +195.8    0         n/a    0        n/a   9,284        n/a
+top_route_1           GDS              -50.2     -95.3     +0.9   0        0     10,092       1,623
+slice_route_2         GDS and views    +22.0     0         +10.4  0        0     55,548       6,876
+slice_route_3         GDS and views    +27.0     0         +6.9   0        0     55,451       6,869
+top_route_2           clock tree       n/a       n/a       -3.8   n/a      n/a   n/a          n/a
+top_route_3           global route     n/a       n/a       n/a    17       n/a   n/a          n/a
+top_route_4           GDS and views    +74.7     0         +9.2   0        0     10,401       1,647
+slice_route_4         GDS and views    +50.8     0         +12.1  0        0     37,480       4,634
+slice_route_5         GDS and views    +39.7     0         +5.1   0        0     37,560       4,642
+top_route_5           GDS and views    +126.6    0         +9.1   0        0     7,725        1,224
+eco_slice_1           ECO, 833 ps      +26.0     0         +4.9   0        0     37,560       4,642
+eco_top_1             ECO, 833 ps      +93.4     0         +9.1   0        0     7,725        1,224
+flm12_slice_route_1   GDS and views    +39.8     0         +9.3   0        0     55,241       6,849
+flm12_slice_route_2   GDS and views    +41.5     0         +9.1   0        0     55,248       6,850
+eco12_slice_1         ECO, 833 ps      +25.6     0         +8.9   0        0     55,248       6,850
+flm12_top_route_1     GDS and views    +122.0    0         -2.7   0        0     10,472       1,654
+flm12_top_route_2     GDS and views    +119.3    0         +4.1   0        0     10,428       1,652
+flm12_top_route_3     GDS and views    +101.1    0         +6.6   0        0     10,511       1,659
+flm12_top_route_4     GDS and views    +128.7    0         +4.2   0        0     10,451       1,654
+eco12_top_1           ECO, 833 ps      +93.7     0         +5.1   0        0     10,453       1,655
+spare_slice_route_1   GDS and views    +42.4     0         +6.1   0        0     38,022       4,686
+spare12_slice_route_1 GDS and views    +42.1     0         +8.7   0        0     55,904       6,913
+spare_top_route_2     GDS and views    +105.3    0         +6.7   0        0     7,880        1,239
+spare12_top_route_1   GDS and views    +187.1    0         +7.5   0        0     10,638       1,670
+spare_eco_slice_1     ECO, 833 ps      +26.5     0         +6.0   0        0     38,022       4,686
+spare12_eco_slice_1   ECO, 833 ps      +25.4     0         +8.9   0        0     55,904       6,913
+spare_eco_top_1       ECO, 833 ps      +70.5     0         +6.8   0        0     7,880        1,239
+spare12_eco_top_1     ECO, 833 ps      +152.1    0         +7.6   0        0     10,638       1,670
+meco1_top_1           metal ECO        +105.6    0         +6.7   0        0     7,880        1,239
+meco1_top_1200_1      metal, 833 ps    +70.5     0         +6.8   0        0     7,880        1,239
+meco1_top12_1         metal ECO        +187.1    0         +7.6   0        0     10,638       1,670
+meco1_top12_1200_1    metal, 833 ps    +152.1    0         +7.6   0        0     10,638       1,670
+===================== ================ ========= ========= ====== ======== ===== ============ ================
 
 Records:
 
@@ -95,6 +107,17 @@ Records:
   non-default rule, their cause (route_probe_1 and route_probe_2), and the
   fourth attempt on flm12_top_route_4 with its sign-off run
   flm12_top_1200_signoff_1 and flat12_timing_1200_1.
+- :doc:`spares` covers release 1.2's spared bases of both sizes: the spare
+  stage, spare_slice_route_1, spare12_slice_route_1, spare_top_route_1
+  (replaced), spare_top_route_2 and spare12_top_route_1 with the top tree's
+  slew fix, the 1.2 GHz rounds spare_eco_slice_1, spare12_eco_slice_1,
+  spare_eco_top_1 and spare12_eco_top_1, their sign-off runs
+  spare_*_signoff_1 and spare12_*_signoff_1 (all SIGNOFF PASS), and
+  spare_own_checks_1.
+- :doc:`meco1_8` and :doc:`meco1_12` cover metal revision 1 of each top:
+  meco1_probe_1 (the script's first run, on spare_top_route_1), meco1_top_1,
+  meco1_top_1200_1, meco1_top12_1 and meco1_top12_1200_1, their sign-off
+  runs and meco1_own_checks_1.
 - :doc:`repeatability` covers the search for the top's first differing stage,
   its cause and fix, and the slice route stage's database order.
 

@@ -124,6 +124,42 @@ jishui_flm12_1200,synth_cells,8893
 jishui_flm12_1200,timed_endpoints,12084
 jishui_flm12_1200,user_samples_per_kcycle_each,1000
 jishui_flm12_1200,wire_length_um,130365
+jishui_flm12_1200_meco1,bench_cycles,10932
+jishui_flm12_1200_meco1,bench_dac_samples_per_kcycle,1000
+jishui_flm12_1200_meco1,bench_user_samples_per_kcycle,12000
+jishui_flm12_1200_meco1,bench_users,12
+jishui_flm12_1200_meco1,cell_area_um2,1669.57
+jishui_flm12_1200_meco1,core_area_um2,62482.5
+jishui_flm12_1200_meco1,die_area_um2,62596.3
+jishui_flm12_1200_meco1,excepted_endpoints,1020
+jishui_flm12_1200_meco1,exceptions,32
+jishui_flm12_1200_meco1,hold_slack_ns,0.007568
+jishui_flm12_1200_meco1,max_delays_ns,12.499
+jishui_flm12_1200_meco1,period_ns,0.833
+jishui_flm12_1200_meco1,power_mw,236.954
+jishui_flm12_1200_meco1,setup_slack_ns,0.15207
+jishui_flm12_1200_meco1,synth_cells,8873
+jishui_flm12_1200_meco1,timed_endpoints,12084
+jishui_flm12_1200_meco1,user_samples_per_kcycle_each,1000
+jishui_flm12_1200_meco1,wire_length_um,130905
+jishui_flm12_meco1,bench_cycles,10908
+jishui_flm12_meco1,bench_dac_samples_per_kcycle,1000
+jishui_flm12_meco1,bench_user_samples_per_kcycle,12000
+jishui_flm12_meco1,bench_users,12
+jishui_flm12_meco1,cell_area_um2,1669.57
+jishui_flm12_meco1,core_area_um2,62482.5
+jishui_flm12_meco1,die_area_um2,62596.3
+jishui_flm12_meco1,excepted_endpoints,1020
+jishui_flm12_meco1,exceptions,32
+jishui_flm12_meco1,hold_slack_ns,0.007568
+jishui_flm12_meco1,max_delays_ns,12.534
+jishui_flm12_meco1,period_ns,0.868
+jishui_flm12_meco1,power_mw,230.428
+jishui_flm12_meco1,setup_slack_ns,0.18707
+jishui_flm12_meco1,synth_cells,8873
+jishui_flm12_meco1,timed_endpoints,12084
+jishui_flm12_meco1,user_samples_per_kcycle_each,1000
+jishui_flm12_meco1,wire_length_um,130905
 jishui_flm_1200,bench_cycles,10824
 jishui_flm_1200,bench_dac_samples_per_kcycle,1000
 jishui_flm_1200,bench_user_samples_per_kcycle,8000
@@ -143,3 +179,39 @@ jishui_flm_1200,synth_cells,6638
 jishui_flm_1200,timed_endpoints,9640
 jishui_flm_1200,user_samples_per_kcycle_each,1000
 jishui_flm_1200,wire_length_um,94629.3
+jishui_flm_1200_meco1,bench_cycles,10824
+jishui_flm_1200_meco1,bench_dac_samples_per_kcycle,1000
+jishui_flm_1200_meco1,bench_user_samples_per_kcycle,8000
+jishui_flm_1200_meco1,bench_users,8
+jishui_flm_1200_meco1,cell_area_um2,1238.53
+jishui_flm_1200_meco1,core_area_um2,43313.9
+jishui_flm_1200_meco1,die_area_um2,43409.5
+jishui_flm_1200_meco1,excepted_endpoints,716
+jishui_flm_1200_meco1,exceptions,32
+jishui_flm_1200_meco1,hold_slack_ns,0.006821
+jishui_flm_1200_meco1,max_delays_ns,12.499
+jishui_flm_1200_meco1,period_ns,0.833
+jishui_flm_1200_meco1,power_mw,162.98
+jishui_flm_1200_meco1,setup_slack_ns,0.07055
+jishui_flm_1200_meco1,synth_cells,6704
+jishui_flm_1200_meco1,timed_endpoints,9640
+jishui_flm_1200_meco1,user_samples_per_kcycle_each,1000
+jishui_flm_1200_meco1,wire_length_um,94929.1
+jishui_flm_meco1,bench_cycles,10793
+jishui_flm_meco1,bench_dac_samples_per_kcycle,1000
+jishui_flm_meco1,bench_user_samples_per_kcycle,8000
+jishui_flm_meco1,bench_users,8
+jishui_flm_meco1,cell_area_um2,1238.53
+jishui_flm_meco1,core_area_um2,43313.9
+jishui_flm_meco1,die_area_um2,43409.5
+jishui_flm_meco1,excepted_endpoints,716
+jishui_flm_meco1,exceptions,32
+jishui_flm_meco1,hold_slack_ns,0.006735
+jishui_flm_meco1,max_delays_ns,12.534
+jishui_flm_meco1,period_ns,0.868
+jishui_flm_meco1,power_mw,158.547
+jishui_flm_meco1,setup_slack_ns,0.105614
+jishui_flm_meco1,synth_cells,6704
+jishui_flm_meco1,timed_endpoints,9640
+jishui_flm_meco1,user_samples_per_kcycle_each,1000
+jishui_flm_meco1,wire_length_um,94926.7
