@@ -1477,9 +1477,10 @@ Top, 12 users   1,521          2 x 5    6            16 (176)
 The first metal change lands in the ring node's response register
 (``ring_out_data[31:0]``), so six of the top's clusters, 60 gates, stand in
 two columns on rows ten apart around the centre of its 32 bits, within about
-4 um of it. The spares add 0.44 and 0.45 points of utilization to the slices,
-which must still route at 55 to 57% within their frozen outlines of 9,444 and
-13,942 um2.
+4 um of it. The spares take 44.1 and 63.0 um2, 0.47 and 0.45 points of the
+slices' frozen outlines of 9,444 and 13,942 um2, within which a slice must
+still route at 55 to 57%. Both spared slices routed at 56.0% (runs
+spare_slice_route_1 and spare12_slice_route_1).
 
 18.3 Metal revision 1
 ~~~~~~~~~~~~~~~~~~~~~
