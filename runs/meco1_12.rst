@@ -73,7 +73,10 @@ tops, equivalence with the patched RTL's own synthesis
 Sign-off counted no cell added, removed, moved or resized, and 80 and 59
 nets rerouted (the 28 new nets with the 52 and 31 above). The clk_core port
 skew moved from 22.4 to 22.5 ps and the clock-pin slew stayed at 44.7 ps.
-The tables compare each metal revision with the sign-off of its spared base.
+``signoff run --release`` on the same databases (runs rel_jishui_flm12_meco1
+and rel_jishui_flm12_1200_meco1) also gave SIGNOFF PASS, with the record
+check against ``runs/signoff.csv``. The tables compare each metal revision
+with the sign-off of its spared base.
 
 At 1.152 GHz, meco1_top12_signoff_1 against spare12_top_signoff_1:
 

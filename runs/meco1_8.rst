@@ -95,8 +95,10 @@ meco1_top_1200_signoff_1), with the frozen checks against their routed tops
 with the patched RTL's own synthesis (``build/jishui_flm_meco1/synth.v``),
 the rtl check against the patched RTL, and the patched bench. Sign-off
 counted no cell added, removed, moved or resized, and 94 nets rerouted (the
-26 new nets with the 68 above). The tables compare each metal revision with
-the sign-off of its spared base.
+26 new nets with the 68 above). ``signoff run --release`` on the same
+databases (runs rel_jishui_flm_meco1 and rel_jishui_flm_1200_meco1) also
+gave SIGNOFF PASS, with the record check against ``runs/signoff.csv``. The
+tables compare each metal revision with the sign-off of its spared base.
 
 At 1.152 GHz, meco1_top_signoff_1 against spare_top_signoff_1:
 
