@@ -56,12 +56,14 @@ export SYNTH_LIBS DFF_LIB DONT_USE TIE_HI TIE_LO PORT_BUFFER TAP_CELL
 
 # $(call stamp,FILE,INPUTS,SETTINGS) lists the checksums of INPUTS and the
 # SETTINGS text in FILE, whose date moves only when that list changes, so a
-# stage reruns on a change of content and never on a date alone.
+# stage reruns on a change of content and never on a date alone. The list is
+# written under a name of its own shell's process, since both sizes' makes
+# judge the shared stamps at once, and the rename is atomic.
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
+	@new=$$@.new.$$$$$$$$; { md5sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "inputs changed: $$@"; fi
 endef
 
 .PHONY: FORCE
