@@ -284,9 +284,11 @@ hold, FF    +6.1 ps              +6.0 ps              +7.5 ps              +7.6 
 --------------
 
 - The floorplan check judges a cluster's region by the bounding boxes of
-  its cells, and has not been seen to fail on a spare outside the spine
-  that is not in a channel, on an unplaced spare, on a floating spare input,
-  or on a tie net with a second driver or a port.
+  its cells. Its faults for a spare outside the spine that is not in a
+  channel, an unplaced spare, an open spare input, and a tie net with a
+  second driver or with a port were first seen to fail on the bad case
+  ``tests/cases/small_top_spares_bad.json`` (pytest, 26 passed), which was
+  added after these runs. The check itself did not change.
 - The spare stage places clusters at grid points over cells that global
   placement put there, and detailed placement moves both. The distance of
   the top's near clusters grew from at most 3.5 um at global placement to

@@ -64,7 +64,7 @@ def main():
     die = case["die"]
     size = 0.072
     for port in case["ports"]:
-        net = odb.dbNet.create(block, port["name"])
+        net = odb.dbNet.create(block, port.get("net", port["name"]))
         term = odb.dbBTerm.create(net, port["name"])
         term.setIoType(port["dir"])
         pin = odb.dbBPin.create(term)
@@ -75,11 +75,13 @@ def main():
         pin.setPlacementStatus("PLACED")
 
     # Spare clusters, numbered in order. A cluster can leave out cells ("omit"),
-    # swap masters ("masters") or leave gates without dont_touch ("touchable").
+    # swap masters ("masters"), leave gates without dont_touch ("touchable"),
+    # leave input pins open ("open", as role/pin) or stay unplaced ("unplaced").
+    # A port may take a tie net's name ("net") to share it.
     untouchable = []
     for number, cluster in enumerate(case.get("spares", [])):
         prefix = f"spare_{number:02d}"
-        low = odb.dbNet.create(block, f"{prefix}_low")
+        low = block.findNet(f"{prefix}_low") or odb.dbNet.create(block, f"{prefix}_low")
         x, y = (dbu(value) for value in cluster["at"])
         for role, master_name in SPARE_CELLS:
             if role in cluster.get("omit", []):
@@ -90,11 +92,11 @@ def main():
                 raise SystemExit(f"no master {master_name}")
             placed = odb.dbInst.create(block, master, f"{prefix}_{role}")
             placed.setLocation(x, y)
-            placed.setPlacementStatus("PLACED")
+            placed.setPlacementStatus("UNPLACED" if cluster.get("unplaced") else "PLACED")
             x += master.getWidth()
             for term in placed.getITerms():
                 tied = term.isOutputSignal() if role == "tie" else term.isInputSignal()
-                if tied:
+                if tied and f"{role}/{term.getMTerm().getName()}" not in cluster.get("open", []):
                     term.connect(low)
             if role != "tie" and role not in cluster.get("touchable", []):
                 untouchable.append(placed)

@@ -167,6 +167,19 @@ def test_perturbed_top_spares_fail(kind, fails):
     assert fails in failed(run), run.stdout
 
 
+def test_bad_top_spares_fail():
+    run = check("small_top_spares_bad", *TOP_SPARES, level="top")
+    assert run.returncode == 1
+    assert failed(run) == {"spares/clusters", "spares/count", "spares/ties", "spares/region", "spares/near"}, run.stdout
+    ties = line(run, "spares/ties")
+    assert "spare_00_inv0 on spare_00_low, which spare_00_tie alone must drive" in ties
+    assert "spare_01_nand0 with A open" in ties
+    assert "spare_04_inv0 on spare_04_low, which spare_04_tie alone must drive" in ties
+    region = line(run, "spares/region")
+    assert "spare_02 outside the spine (11 cells)" in region
+    assert "spare_03 not placed (11 cells)" in region
+
+
 def test_bad_top_fails():
     run = check("small_top_bad", level="top")
     assert run.returncode == 1
