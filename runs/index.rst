@@ -89,8 +89,9 @@ Records:
   flat_timing_1200_1 and own_checks_1200_1. The base configurations were run
   again with the corrected case (slice_signoff_5 and top_signoff_5, SIGNOFF
   PASS).
-- :doc:`release` covers release_1 and release_2, the ``make signoff`` runs
-  from fresh clones of the release 1.0 and release 1.1 commits.
+- :doc:`release` covers release_1, release_2 and release_3, the ``make
+  signoff`` runs from fresh clones of the release 1.0, 1.1 and 1.2 commits,
+  and the ``signoff run --release`` runs of release 1.2 (rel_*).
 - :doc:`twelve_users` covers the twelve-user derivative: flm12_slice_route_1
   (chains that return north, the slew miss of its sign-off run
   flm12_slice_signoff_1) and flm12_slice_route_2 (SIGNOFF PASS in

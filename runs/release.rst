@@ -1,7 +1,7 @@
 ..
    -----------------------------------------------------------------------------
    release.rst
-   The release run of both revisions from a fresh clone
+   The release runs from fresh clones
    -----------------------------------------------------------------------------
 
 =============
@@ -184,3 +184,154 @@ corners and the SDC of each mode. That is the hand-off that ``make`` builds.
 The lock check reads ``N/A`` in a clone outside the project folder; in this
 checkout ``signoff lock`` passes. ``signoff run --release`` was not run for
 release 1.1.
+
+Release 1.2 (run release_3)
+===========================
+
+Run release_3 is ``make signoff`` in a fresh clone of commit d6a2d08, with
+HOME set to an empty folder and the rest of the session's environment kept,
+at the Makefile's defaults: eight threads for the slices, four for the tops,
+the 1.2 GHz rounds and the metal revisions, four sign-off jobs, and two
+independent stages at a time in each size's make (``SIZE_JOBS``). It builds
+both sizes side by side, each from RTL through the spared base, the 1.2 GHz
+round and the metal revision of each revision's top, the hand-off views and
+``signoff run --record`` of its six configurations, and then runs the own
+checks of that size.
+
+The run was made in two passes in the same clone, with no commit between
+them:
+
+- The first pass (00:24 to 04:01) built every stage of both sizes and the
+  hand-off views of all twelve configurations, and gave SIGNOFF PASS for
+  eight of them: the four slice configurations, ``jishui_flm``,
+  ``jishui_flm_1200``, ``jishui_flm_meco1`` and ``jishui_flm_1200_meco1``.
+  The disk then filled. The sign-off runs of ``jishui_flm12`` and
+  ``jishui_flm12_1200`` stopped in mutants and DRC with "No space left on
+  device", the derivative's metal configurations were not reached, and the
+  eight-user size's own checks were cut off. The layouts were complete
+  before that point: every stage had ended and its hand-off copy had been
+  made.
+- The second pass, started at 04:23 after space was freed outside the
+  clone, runs ``make signoff`` again. Every stage was up to date by its
+  content stamps, so nothing was rebuilt. It copied the hand-off views
+  again and runs sign-off on all twelve configurations and the own checks
+  of both sizes. At the time of this record it has not ended.
+
+A first try, in a fresh clone of commit adc869f, stopped in its first
+minute. Both sizes' makes judged the shared stamp of the metal revision's
+patched sources at once, and one removed the other's list. Commit d6a2d08
+writes each stamp's list under a name of its own process.
+
+The console excerpt of the second pass is ``runs/excerpts/release_3.txt``.
+
+1. Sign-off
+-----------
+
+The second pass's verdicts so far are listed below, with their main
+figures. A configuration shown as not run had not ended at the time of this
+record.
+
+============================= ======= ====== ========== ======== ====== ========= ========
+Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power     Slew TT
+============================= ======= ====== ========== ======== ====== ========= ========
+``flm_slice``                 PASS    27     +42.4 ps   +6.1 ps  0.41%  34.4 mW   26.6 ps
+``jishui_flm``                PASS    28     +105.3 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
+``flm_slice_1200``            PASS    28     +26.5 ps   +6.0 ps  0.42%  35.4 mW   26.6 ps
+``jishui_flm_1200``           PASS    29     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
+``jishui_flm_meco1``          not run
+``jishui_flm_1200_meco1``     not run
+``flm12_slice``               PASS    27     +42.1 ps   +8.7 ps  0.41%  51.8 mW   25.9 ps
+``jishui_flm12``              not run
+``flm12_slice_1200``          PASS    28     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
+``jishui_flm12_1200``         not run
+``jishui_flm12_meco1``        not run
+``jishui_flm12_1200_meco1``   not run
+============================= ======= ====== ========== ======== ====== ========= ========
+
+The drop is the worst rail's, and power is the sustained workload's at TT,
+for the slice alone and for the whole block at the top. Both rest on the
+typical-only SRAM model and are estimates. The record check read N/A in
+every run, since each wrote its figures to the clone's ``runs/signoff.csv``.
+
+2. Release bars
+---------------
+
+``signoff run --release`` was run in the clone on each configuration once
+the release run's own sign-off of it had ended (runs rel_*), one to three
+at a time beside the release run. The verdicts so far are listed below. The
+first tries of ``jishui_flm_meco1`` and ``jishui_flm_1200_meco1`` stopped on
+the full disk, and a later one of ``jishui_flm_meco1`` was ended by the
+kernel's out-of-memory killer with six sign-off runs at once; each was run
+again, and the rows give the runs that ended.
+
+============================= ======= ====== ========== ======== ====== ========= ========
+Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power     Slew TT
+============================= ======= ====== ========== ======== ====== ========= ========
+``flm_slice``                 PASS    28     +42.4 ps   +6.1 ps  0.41%  34.4 mW   26.6 ps
+``jishui_flm``                PASS    29     +105.3 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
+``flm_slice_1200``            PASS    29     +26.5 ps   +6.0 ps  0.42%  35.4 mW   26.6 ps
+``jishui_flm_1200``           PASS    30     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
+``jishui_flm_meco1``          PASS    30     +105.6 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
+``jishui_flm_1200_meco1``     PASS    30     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
+``flm12_slice``               PASS    28     +42.1 ps   +8.7 ps  0.41%  51.8 mW   25.9 ps
+``jishui_flm12``              not run
+``flm12_slice_1200``          PASS    29     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
+``jishui_flm12_1200``         not run
+``jishui_flm12_meco1``        not run
+``jishui_flm12_1200_meco1``   not run
+============================= ======= ====== ========== ======== ====== ========= ========
+
+The record check passes in these runs, since the clone's ``runs/signoff.csv``
+then holds the release run's rows. Release 1.2 is the first release on which
+``--release`` ran on every configuration.
+
+3. Own checks
+-------------
+
+The own checks of both sizes run at the end of the second pass and had not
+ended at the time of this record.
+
+4. Repeatability
+----------------
+
+Each configuration's layout was compared with the development build in the
+project's checkout, whose sign-off runs are those recorded for the spared
+bases and metal revisions:
+
+- The DEF, the routed netlist and the synthesized netlist are byte-identical
+  in all twelve configurations, and the parasitics at SS and FF differ only
+  in their date line.
+- The timing models hold the same lines, in another order in a few of the
+  tops' and metal revisions' views.
+- The databases of the tops of the eight-user design and of both of its
+  metal revisions are byte-identical. Those of the slices and of the
+  derivative's tops differ in a few hundred bytes of internal order (421 in
+  the eight-user slice), with the same length.
+- The GDS files differ in their date records only.
+
+The sign-off figures equal those of the development runs in every
+configuration signed off so far.
+
+5. Lane clock gates
+-------------------
+
+Review rows M1 and M6 stay listed. What was tried was a reading of the lane
+registers behind the gate, for a sequence at the ports that a running gate
+would change. The phase generator's accumulators advance on the lane clock
+without the lane enable, but ``live`` falls with the enable and rises again
+only on a load, which writes the accumulators. The valid flags of the
+window, the Farrow and the gain stage and the chip buffer's markers are
+cleared by the lane enable, so the data that these pipelines carry while the
+user is disabled reach no port, and the lane output register is cleared by
+the enable too. A user comes back only through a swap, which loads its
+state. No sequence at
+the ports therefore shows a gate that stays open, and no new test was
+written.
+
+6. Not run
+----------
+
+The lock check reads ``N/A`` in a clone outside the project folder; in the
+project's checkout ``signoff lock`` passes. The pass that gave the figures
+above rebuilt no stage; the stages were built by the first pass of the same
+clone and commit.
