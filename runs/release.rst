@@ -238,12 +238,12 @@ Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power   
 ``jishui_flm``                PASS    28     +105.3 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
 ``flm_slice_1200``            PASS    28     +26.5 ps   +6.0 ps  0.42%  35.4 mW   26.6 ps
 ``jishui_flm_1200``           PASS    29     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
-``jishui_flm_meco1``          not run
-``jishui_flm_1200_meco1``     not run
+``jishui_flm_meco1``          PASS    29     +105.6 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
+``jishui_flm_1200_meco1``     PASS    29     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
 ``flm12_slice``               PASS    27     +42.1 ps   +8.7 ps  0.41%  51.8 mW   25.9 ps
-``jishui_flm12``              not run
+``jishui_flm12``              PASS    28     +187.1 ps  +7.5 ps  0.61%  230.4 mW  44.7 ps
 ``flm12_slice_1200``          PASS    28     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
-``jishui_flm12_1200``         not run
+``jishui_flm12_1200``         PASS    29     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
 ``jishui_flm12_meco1``        not run
 ``jishui_flm12_1200_meco1``   not run
 ============================= ======= ====== ========== ======== ====== ========= ========
@@ -274,9 +274,9 @@ Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power   
 ``jishui_flm_meco1``          PASS    30     +105.6 ps  +6.7 ps  0.61%  158.5 mW  43.6 ps
 ``jishui_flm_1200_meco1``     PASS    30     +70.5 ps   +6.8 ps  0.64%  163.0 mW  43.6 ps
 ``flm12_slice``               PASS    28     +42.1 ps   +8.7 ps  0.41%  51.8 mW   25.9 ps
-``jishui_flm12``              not run
+``jishui_flm12``              PASS    29     +187.1 ps  +7.5 ps  0.61%  230.4 mW  44.7 ps
 ``flm12_slice_1200``          PASS    29     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
-``jishui_flm12_1200``         not run
+``jishui_flm12_1200``         PASS    30     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
 ``jishui_flm12_meco1``        not run
 ``jishui_flm12_1200_meco1``   not run
 ============================= ======= ====== ========== ======== ====== ========= ========
@@ -299,15 +299,19 @@ project's checkout, whose sign-off runs are those recorded for the spared
 bases and metal revisions:
 
 - The DEF, the routed netlist and the synthesized netlist are byte-identical
-  in all twelve configurations, and the parasitics at SS and FF differ only
-  in their date line.
+  in all twelve configurations, and the parasitics at SS, TT and FF differ
+  only in their date line.
 - The timing models hold the same lines, in another order in a few of the
   tops' and metal revisions' views.
-- The databases of the tops of the eight-user design and of both of its
-  metal revisions are byte-identical. Those of the slices and of the
-  derivative's tops differ in a few hundred bytes of internal order (421 in
-  the eight-user slice), with the same length.
-- The GDS files differ in their date records only.
+- The databases of the eight-user top and of both of its metal revisions
+  are byte-identical. Those of the four slice configurations differ in 310
+  to 1,478 bytes, with the same length, and the bytes read in the eight-user
+  slice's were a list of ids held in another order. Those of the
+  derivative's four tops are 8 bytes shorter, which shifts the rest of the
+  file; with the DEF the same, this was not traced further.
+- The GDS files have the same length. The differing bytes that were read
+  (the first 30 of 848 in the eight-user slice) lie in the records' date
+  fields.
 
 The sign-off figures equal those of the development runs in every
 configuration signed off so far.

@@ -26,7 +26,7 @@ The figures below come from the development runs of the spared bases and metal r
 - Own checks (measure, scan shift, four-state and flat timing) of every base, 1.2 GHz and metal revision: pass at both sizes (spare_own_checks_1, meco1_own_checks_1). `signoff/pending` lists nothing.
 
 Open:
-- Release 1.2 is not yet made. Its `make signoff` from a fresh clone of commit d6a2d08 (run release_3) built every stage of both sizes in a first pass, which stopped on a full disk after eight of the twelve sign-off runs (all SIGNOFF PASS); a second pass in the same clone rebuilt nothing and, at the time of this commit, has signed off six configurations again (SIGNOFF PASS) and has not ended. `signoff run --release` has given SIGNOFF PASS on eight configurations of the release build so far (runs rel_*, `runs/release.rst`). The layouts of all twelve equal those of the development runs (DEF, netlists, parasitics).
+- Release 1.2 is not yet made. Its `make signoff` from a fresh clone of commit d6a2d08 (run release_3) built every stage of both sizes in a first pass, which stopped on a full disk after eight of the twelve sign-off runs (all SIGNOFF PASS); a second pass in the same clone rebuilt nothing and, at the time of this commit, has signed off ten configurations again (SIGNOFF PASS) and has not ended. `signoff run --release` has given SIGNOFF PASS on ten configurations of the release build so far (runs rel_*, `runs/release.rst`). The layouts of all twelve equal those of the development runs (DEF, netlists, parasitics).
 - The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
 - The metal ECO's detailed route also moves wires of nets that the change did not touch, the clock nets among them (`runs/meco1_8.rst`).
