@@ -418,3 +418,8 @@ The hand-off folders hold the files of Section 3 for the top. The sources of
 the metal revision are the patched copy that ``make meco-sources`` writes to
 ``build/meco1/src``, with the design files of the four configurations beside
 it.
+
+The ``make signoff`` of release 1.2 (commit d6a2d08, run release_3) gave
+SIGNOFF PASS for all twelve configurations, and every own check of both
+sizes passed. ``signoff run --release`` gave SIGNOFF PASS on each of the
+twelve.

@@ -211,11 +211,11 @@ them:
   eight-user size's own checks were cut off. The layouts were complete
   before that point: every stage had ended and its hand-off copy had been
   made.
-- The second pass, started at 04:23 after space was freed outside the
-  clone, runs ``make signoff`` again. Every stage was up to date by its
+- The second pass (04:23 to 07:23), after space was freed outside the
+  clone, ran ``make signoff`` again. Every stage was up to date by its
   content stamps, so nothing was rebuilt. It copied the hand-off views
-  again and runs sign-off on all twelve configurations and the own checks
-  of both sizes. At the time of this record it has not ended.
+  again, ran sign-off on all twelve configurations and the own checks of
+  both sizes, and ended with status 0 after 180 minutes.
 
 A first try, in a fresh clone of commit adc869f, stopped in its first
 minute. Both sizes' makes judged the shared stamp of the metal revision's
@@ -227,9 +227,8 @@ The console excerpt of the second pass is ``runs/excerpts/release_3.txt``.
 1. Sign-off
 -----------
 
-The second pass's verdicts so far are listed below, with their main
-figures. A configuration shown as not run had not ended at the time of this
-record.
+All twelve configurations gave SIGNOFF PASS in the second pass. Their main
+figures are listed below.
 
 ============================= ======= ====== ========== ======== ====== ========= ========
 Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power     Slew TT
@@ -244,25 +243,31 @@ Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power   
 ``jishui_flm12``              PASS    28     +187.1 ps  +7.5 ps  0.61%  230.4 mW  44.7 ps
 ``flm12_slice_1200``          PASS    28     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
 ``jishui_flm12_1200``         PASS    29     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
-``jishui_flm12_meco1``        not run
-``jishui_flm12_1200_meco1``   not run
+``jishui_flm12_meco1``        PASS    29     +187.1 ps  +7.6 ps  0.61%  230.4 mW  44.7 ps
+``jishui_flm12_1200_meco1``   PASS    29     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
 ============================= ======= ====== ========== ======== ====== ========= ========
 
 The drop is the worst rail's, and power is the sustained workload's at TT,
 for the slice alone and for the whole block at the top. Both rest on the
 typical-only SRAM model and are estimates. The record check read N/A in
 every run, since each wrote its figures to the clone's ``runs/signoff.csv``.
+That file was unchanged after the run, so every row equals the committed row
+of the same configuration, which the development runs of
+``runs/spares.rst``, ``runs/meco1_8.rst`` and ``runs/meco1_12.rst``
+recorded.
 
 2. Release bars
 ---------------
 
-``signoff run --release`` was run in the clone on each configuration once
-the release run's own sign-off of it had ended (runs rel_*), one to three
-at a time beside the release run. The verdicts so far are listed below. The
-first tries of ``jishui_flm_meco1`` and ``jishui_flm_1200_meco1`` stopped on
-the full disk, and a later one of ``jishui_flm_meco1`` was ended by the
-kernel's out-of-memory killer with six sign-off runs at once; each was run
-again, and the rows give the runs that ended.
+``signoff run --release`` was run in the clone on each of the twelve
+configurations of the release build, beside the release run and after the
+first pass had built its layout (runs rel_*). Each gave SIGNOFF PASS, as
+listed below. The first tries of ``jishui_flm_meco1`` and
+``jishui_flm_1200_meco1`` stopped on the full disk. Of the next tries, made
+beside five other sign-off runs, the kernel's out-of-memory killer ended that
+of ``jishui_flm_meco1``, and those of ``jishui_flm_1200_meco1`` and
+``jishui_flm12`` were stopped to free memory. Each was run again to its end,
+one or two at a time, and the rows give the runs that ended.
 
 ============================= ======= ====== ========== ======== ====== ========= ========
 Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power     Slew TT
@@ -277,8 +282,8 @@ Configuration                 Verdict Checks Setup SS   Hold FF  Drop   Power   
 ``jishui_flm12``              PASS    29     +187.1 ps  +7.5 ps  0.61%  230.4 mW  44.7 ps
 ``flm12_slice_1200``          PASS    29     +25.4 ps   +8.9 ps  0.43%  53.3 mW   25.9 ps
 ``jishui_flm12_1200``         PASS    30     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
-``jishui_flm12_meco1``        not run
-``jishui_flm12_1200_meco1``   not run
+``jishui_flm12_meco1``        PASS    30     +187.1 ps  +7.6 ps  0.61%  230.4 mW  44.7 ps
+``jishui_flm12_1200_meco1``   PASS    30     +152.1 ps  +7.6 ps  0.62%  237.0 mW  44.7 ps
 ============================= ======= ====== ========== ======== ====== ========= ========
 
 The record check passes in these runs, since the clone's ``runs/signoff.csv``
@@ -288,8 +293,30 @@ then holds the release run's rows. Release 1.2 is the first release on which
 3. Own checks
 -------------
 
-The own checks of both sizes run at the end of the second pass and had not
-ended at the time of this record.
+Every own check passed on every base, 1.2 GHz and metal revision of both
+sizes in the second pass. Each cell below gives the base, the 1.2 GHz
+revision and the two metal revisions of its size, which share the base's and
+the 1.2 GHz round's slices.
+
+============================ ================================== ==================================
+Check                        Eight users                        Twelve users
+============================ ================================== ==================================
+measure, slice               20 passed in both revisions,       20 passed in both revisions,
+                             56.0% routed, SLVT 0.6% and 0.7%   56.0% routed, SLVT 0.6% in both
+measure, top                 31 passed in all four, SLVT 1.5%,  31 passed in all four, SLVT 1.5%,
+                             six clusters within 20 um          six clusters within 20 um
+scan-sim, slice and top      9 and 29 passed in all four        9 and 29 passed in all four
+four-state                   28 passed (base), 30 (metal)       28 passed (base), 30 (metal)
+flat timing, 4 sessions      28 passed in all four              28 passed in all four
+flat setup SS, hold FF, base +42.4 and +6.1 ps at 868 ps,       +42.1 and +7.5 ps at 868 ps,
+                             +26.5 and +6.0 ps at 833 ps        +25.4 and +7.6 ps at 833 ps
+============================ ================================== ==================================
+
+The four-state simulation runs on the synthesized netlists, of the base RTL
+and of the patched RTL, so it runs once for the base revisions and once for
+the metal revisions of each size. Flat timing of the metal revisions
+reads the same setup slack as their bases, and the same hold slack apart from
+the derivative's 1.152 GHz revision, at +7.6 ps against its base's +7.5 ps.
 
 4. Repeatability
 ----------------
@@ -309,12 +336,13 @@ bases and metal revisions:
   slice's were a list of ids held in another order. Those of the
   derivative's four tops are 8 bytes shorter, which shifts the rest of the
   file; with the DEF the same, this was not traced further.
-- The GDS files have the same length. The differing bytes that were read
-  (the first 30 of 848 in the eight-user slice) lie in the records' date
-  fields.
+- The two GDS files that were compared (the eight-user slice's and the
+  derivative top's) have the same length as the development ones. The
+  differing bytes that were read (the first 30 of 848 in the slice's) lie
+  in the records' date fields.
 
 The sign-off figures equal those of the development runs in every
-configuration signed off so far.
+configuration.
 
 5. Lane clock gates
 -------------------
@@ -328,9 +356,8 @@ window, the Farrow and the gain stage and the chip buffer's markers are
 cleared by the lane enable, so the data that these pipelines carry while the
 user is disabled reach no port, and the lane output register is cleared by
 the enable too. A user comes back only through a swap, which loads its
-state. No sequence at
-the ports therefore shows a gate that stays open, and no new test was
-written.
+state. No sequence at the ports therefore shows a gate that stays open, and
+no new test was written.
 
 6. Not run
 ----------

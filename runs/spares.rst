@@ -301,5 +301,6 @@ hold, FF    +6.1 ps              +6.0 ps              +7.5 ps              +7.6 
   1.050 um2, so the counts follow the 1% rule at 42 and 60 clusters in the
   slices, not the 30 and 40 first named.
 - These runs were made in the project's checkout with its build kept from
-  release 1.1 for synthesis. A fresh-clone ``make signoff`` of release 1.2
-  has not been run.
+  release 1.1 for synthesis. The fresh-clone ``make signoff`` of release 1.2
+  (run release_3, ``runs/release.rst``) rebuilt the same DEF, netlists and
+  parasitics at every level and gave the same sign-off figures.

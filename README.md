@@ -8,9 +8,9 @@ The picture is the routed eight-user top with its spares, run spare_top_route_2;
 
 ## Status
 
-Release 1.2 is in preparation and is not yet released. It is a new frozen base: every level of both sizes carries spare gates (42 clusters in the eight-user slice, 60 in the twelve-user slice, 12 and 16 in the tops' spines), so a functional fix after base-layer tape-out can be made in metal alone, and the first such fix is made as metal revision 1 of each top (`CAPABILITY` at ring address 0x03, `ID` 32'h464C_4D02). The RTL and the synthesized netlists of both sizes are byte-identical to release 1.1's, but every level was placed, given its tree and routed again, so the databases of release 1.1 are not rebuilt by these scripts. Release 1.1 rebuilds from its own commit, a35ae37.
+Release 1.2 is commit d6a2d08. It is a new frozen base: every level of both sizes carries spare gates (42 clusters in the eight-user slice, 60 in the twelve-user slice, 12 and 16 in the tops' spines), so a functional fix after base-layer tape-out can be made in metal alone, and the first such fix is made as metal revision 1 of each top (`CAPABILITY` at ring address 0x03, `ID` 32'h464C_4D02). The RTL and the synthesized netlists of both sizes are byte-identical to release 1.1's, but every level was placed, given its tree and routed again, so the databases of release 1.1 are not rebuilt by these scripts. Release 1.1 rebuilds from its own commit, a35ae37.
 
-The figures below come from the development runs of the spared bases and metal revisions, made in the project's checkout on the scripts of commits 17ba526 (spare stage), eb3c3f6 (top tree) and a32ec79 (metal revision), which later commits change only in `make`'s job count, records and documents; they are recorded in `runs/spares.rst`, `runs/meco1_8.rst` and `runs/meco1_12.rst`:
+A `make signoff` from a fresh clone of d6a2d08 (run release_3, `runs/release.rst`) gave SIGNOFF PASS for all twelve configurations and passed every own check of both sizes, and `signoff run --release` gave SIGNOFF PASS on each of the twelve (runs rel_*). The run took two passes in one clone: the first built every stage and stopped on a full disk after eight sign-off runs, and the second rebuilt nothing and ran all the sign-off runs and own checks. Its layouts equal those of the development runs in DEF, netlists and parasitics, and its sign-off figures equal theirs. The figures below come from those development runs, made in the project's checkout on the scripts of commits 17ba526 (spare stage), eb3c3f6 (top tree) and a32ec79 (metal revision), and are recorded in `runs/spares.rst`, `runs/meco1_8.rst` and `runs/meco1_12.rst`:
 
 - All eight base and 1.2 GHz configurations of both sizes on the spared bases: SIGNOFF PASS (spare_*_signoff_1 and spare12_*_signoff_1, `runs/excerpts/spare_signoff_1.txt`). Each 1.2 GHz round changed no cell but Vt swaps (24 in the eight-user slice, 7 in the derivative slice, none at the tops).
 - The derivative top's clock-pin slew is 44.7 ps at TT (58.9 ps in release 1.1). The tree stage now gives a register that the tree builder leaves on a branch net, or far from its leaf buffer, a leaf buffer of its own, and each port tap one place group (`runs/spares.rst`, section 4).
@@ -26,8 +26,7 @@ The figures below come from the development runs of the spared bases and metal r
 - Own checks (measure, scan shift, four-state and flat timing) of every base, 1.2 GHz and metal revision: pass at both sizes (spare_own_checks_1, meco1_own_checks_1). `signoff/pending` lists nothing.
 
 Open:
-- Release 1.2 is not yet made. Its `make signoff` from a fresh clone of commit d6a2d08 (run release_3) built every stage of both sizes in a first pass, which stopped on a full disk after eight of the twelve sign-off runs (all SIGNOFF PASS); a second pass in the same clone rebuilt nothing and, at the time of this commit, has signed off ten configurations again (SIGNOFF PASS) and has not ended. `signoff run --release` has given SIGNOFF PASS on ten configurations of the release build so far (runs rel_*, `runs/release.rst`). The layouts of all twelve equal those of the development runs (DEF, netlists, parasitics).
-- The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes.
+- The bench cannot see whether a disabled user's lane clock has stopped (review rows M1 and M6); the clock-gate mutants survive at both sizes. A reading of the lane registers found no sequence at the ports that a gate left open would change, so no new test was written (`runs/release.rst`, section 5 of release 1.2).
 - Figures that rest on the typical-only SRAM model (SRAM paths at SS and FF, power, IR drop) are estimates.
 - The metal ECO's detailed route also moves wires of nets that the change did not touch, the clock nets among them (`runs/meco1_8.rst`).
 
@@ -80,7 +79,7 @@ The plan's size rests on the users per slice: two users per slice come to 148,18
 
 ## Releases
 
-Release 1.2, when made, ships both sizes on spared bases in twelve configurations: each level and revision as in release 1.1, and the metal revision of each top (`jishui_flm_meco1`, `jishui_flm_1200_meco1`, `jishui_flm12_meco1` and `jishui_flm12_1200_meco1`), whose hand-off folders hold the top's views while the slices are those of the base. `doc/integration.rst` section 13 covers the spares and the metal revision.
+Release 1.2 (commit d6a2d08) ships both sizes on spared bases in twelve configurations: each level and revision as in release 1.1, and the metal revision of each top (`jishui_flm_meco1`, `jishui_flm_1200_meco1`, `jishui_flm12_meco1` and `jishui_flm12_1200_meco1`), whose hand-off folders hold the top's views while the slices are those of the base. `doc/integration.rst` section 13 covers the spares and the metal revision.
 
 Release 1.1 (commit a35ae37) ships the same kinds of files for both sizes: `make` builds the hand-off views of all eight configurations under `build/handoff/` (each level and revision of the eight-user design as `flm_slice`, `jishui_flm`, `flm_slice_1200` and `jishui_flm_1200`, and of the derivative as `flm12_slice`, `jishui_flm12`, `flm12_slice_1200` and `jishui_flm12_1200`); `doc/integration.rst` section 12 covers the derivative. The same things were not run or not judged as in release 1.0 (below), and `signoff run --release` was not run for it.
 
@@ -96,7 +95,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). For metal revision 1 it applies the patches to a copy of the sources and runs `signoff run --only lock,design,bench` on `jishui_flm_meco1`. The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. Dry runs of `.ci/run` on fresh clones took 23.5 and 18.3 minutes on a machine busy with layout runs, and 28.4 minutes on commit cb87a26, with the spare stage and the metal revision's bench, beside four sign-off runs.
+It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). For metal revision 1 it applies the patches to a copy of the sources and runs `signoff run --only lock,design,bench` on `jishui_flm_meco1`. The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. Dry runs of `.ci/run` on fresh clones took 23.5 and 18.3 minutes on a machine busy with layout runs, 28.4 minutes on commit cb87a26, with the spare stage and the metal revision's bench, beside four sign-off runs, and 20.2 minutes on commit d489408 beside the release run.
 
 Each target builds one size, the eight-user design by default and the derivative with `USERS_PER_SLICE=3`, except `make` and `make signoff`, which build both side by side. Other targets:
 
