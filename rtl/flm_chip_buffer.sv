@@ -104,12 +104,14 @@ module flm_chip_buffer (
 
     // Window check, stage 1
     // Samples n-1 to n+2 are usable when 3 <= d <= 480, d the distance in
-    // samples from the phase to the write count, taken modulo 2^16.
+    // samples from the phase to the write count, taken modulo 2^16. A window
+    // before the start is an underrun whatever d reads, so it is never also
+    // too far.
     assign written_samples = {written_count, 2'b00};
     assign distance        = written_samples - sample_index;
     assign before_start    = !filled && ((sample_index == 16'd0) || (sample_index > written_samples));
     assign too_close       = distance[15] || (distance < 16'd3) || before_start;
-    assign too_far   = !distance[15] && (distance > 16'd480);
+    assign too_far         = !distance[15] && (distance > 16'd480) && !before_start;
 
     always_ff @(posedge clk_lane) begin
         too_close_s1 <= too_close;
