@@ -143,8 +143,9 @@ Clock        func                             scan_shift Enters at
 ``clk_ring`` 10 ns                            10 ns      spine's north end
 ============ ================================ ========== ======================
 
-Each reset pin is active low and may be asserted and released at any time,
-in any order, because it feeds only two-flop synchronizers. Every other
+Each reset pin is active low and, after power-up, may be asserted and
+released at any time, in any order, because it feeds only two-flop
+synchronizers. Every other
 flip-flop resets synchronously, so each clock must run while a reset that
 reaches its domain is asserted. The minimum low pulses are listed below.
 
@@ -156,8 +157,11 @@ Reset           Minimum low pulse                     Domains reached
 ``rst_ring_n``  40 ns (4 ``clk_ring`` periods)        ring, core
 =============== ===================================== =========================
 
-No sequence is required. At power-up all three are held low together, and a
-pulse counts towards its minimum only while the clocks of its domains run.
+One order is required at power-up: ``rst_ring_n`` rises only after
+``clk_axis`` has run for 16 periods with ``rst_axis_n`` low. Otherwise
+``INGRESS`` can hold bits that no event set. At power-up all three are held
+low together, and a pulse counts towards its minimum only while the clocks of
+its domains run.
 ``s_axis_tready`` rises at the third ``clk_axis`` edge after
 the later of ``rst_axis_n`` and ``rst_core_n`` rises, ``dac_valid`` at the
 third ``clk_core`` edge after ``rst_core_n`` rises, and the ring takes beats

@@ -200,11 +200,11 @@ while the core is in reset. A user contributes 0 while it is disabled, before
 its first aligned sample and while it is lost.
 
 A strobe is captured when ``epoch_strobe`` is sampled high at a ``clk_core``
-edge after being sampled low at the previous one, both outside core reset. A
-level held high counts once. A strobe already high when the core leaves reset
-counts only after it has been seen low. The first aligned sample of a strobe
-sampled at edge k is launched at edge k+21+L, which is k+24 at the default
-(plan Section 9).
+edge outside core reset after being sampled low at the previous edge, which
+may be the last edge in core reset. A level held high counts once. A strobe
+already high when the core leaves reset counts only after it has been seen
+low. The first aligned sample of a strobe sampled at edge k is launched at
+edge k+21+L, which is k+24 at the default (plan Section 9).
 
 ---------
 4. Ring
@@ -258,9 +258,10 @@ Addr   Name             Access Reset           Bits
 0x02   ``EPOCH``        RO     follows core    [7:0] ``epoch_next`` as seen in the ring
                                                domain, 0 while the core is in reset
 0x04   ``UNDERRUN``     W1C    0               [U-1:0] sticky, a user entered lost with
-                                               d < 3
+                                               d < 3, or the window outside the first
+                                               512 samples (plan Section 6.2)
 0x05   ``OVERRUN``      W1C    0               [U-1:0] sticky, a user entered lost with
-                                               d > 480 (write-over-read)
+                                               d > 480 otherwise (write-over-read)
 0x06   ``MISSED_EPOCH`` W1C    0               [U-1:0] sticky, an enabled user had nothing
                                                staged at a strobe
 0x07   ``SEG_LATE``     W1C    0               [U-1:0] sticky, a stale segment was
@@ -364,9 +365,11 @@ Port                  Dir Width Clock      Budget       Meaning
                                                         registered on the ungated clock
 ``lane_out_q``        out 16N   clk_core   out 521 ps   as ``lane_out_i``
 ``status_underrun``   out N     clk_core   out 521 ps   one-cycle pulse per lane on entering lost
-                                                        with d < 3, registered
+                                                        with d < 3, or the window outside the
+                                                        first 512 samples (plan Section 6.2),
+                                                        registered
 ``status_overrun``    out N     clk_core   out 521 ps   one-cycle pulse per lane on entering lost
-                                                        with d > 480, registered
+                                                        with d > 480 otherwise, registered
 ``scan_en``           in  1     all        in 4 ns      scan enable
 ``scan_mode``         in  1     all        in 4 ns      scan mode
 ``scan_in``           in  2     all        in 4 ns      [0] core chain, [1] axis chain
@@ -472,12 +475,15 @@ disable while a segment is staged                                          The s
 staging write and swap on one lane                                         Never in the same cycle, because the loader pauses from
                                                                            capture to swap.
 strobe while the core is in reset                                          Ignored.
+strobe during an axis reset                                                Counted. Nothing is staged, so every enabled user sets
+                                                                           ``MISSED_EPOCH``.
 status event in a domain that is in reset                                  Not raised. A handshake in flight is dropped as in plan
                                                                            Section 2.3.
 beat accepted after a reset pin falls and before ``s_axis_tready`` falls   An axis reset empties the buffers and queues, so the beat is
                                                                            lost. Under a core reset alone a chip is written and kept, and
-                                                                           a segment beat is lost.
-underrun and write-over-read                                               Only one event per entry into lost, chosen by the sign of d.
+                                                                           a segment beat is lost, with or without ``FORMAT_ERROR``.
+underrun and write-over-read                                               Only one event per entry into lost, chosen as in plan Section
+                                                                           6.3.
 ========================================================================== ==============================================================
 
 -----------------------------

@@ -623,8 +623,9 @@ register once the head's strobe is next.
 
 The 8-bit counter ``epoch_next`` holds the number of the next strobe. It is 0
 after a core reset and increments when a strobe is captured. A strobe is
-captured when ``epoch_strobe`` is sampled high after having been sampled low,
-both outside core reset, so a level held high for several cycles counts once
+captured when ``epoch_strobe`` is sampled high at a ``clk_core`` edge outside
+core reset after being sampled low at the previous edge, which may be the last
+edge in core reset, so a level held high for several cycles counts once
 and a strobe already high when the core leaves reset counts only after it has
 been seen low. Every segment carries the 8-bit number of the strobe that it is
 meant for. A tag is stale when (tag - epoch_next) mod 256 >= 128, so the
