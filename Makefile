@@ -145,21 +145,35 @@ measure-1200:
 # views and the metal revision of each top, then sign-off of its six
 # configurations and the project's own checks. In each revision the slice
 # runs first, since both tops read its report, then the base top and its
-# metal revision. Every step runs even when an earlier one fails.
+# metal revision side by side. Every step runs even when an earlier one fails.
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_RECORD ?= --record
 CI_OUT         := $(BUILD)/signoff
 SIZE_FAILED    := $(CI_OUT)/failed_users$(USERS_PER_SLICE)
 
-# $(call signoff_one,CONFIG): one configuration, output to a log in the
-# run's folder
+# The sign-off runs of both sizes share SIGNOFF_SLOTS places, each a lock
+# file, since a top's run takes about 8 GB and six at once ran out of memory
+SIGNOFF_SLOTS ?= 4
+SLOT_DIR      := $(CI_OUT)/slots
+
+# $(call signoff_one,CONFIG): one configuration in the first free place,
+# output to a log in the run's folder
 signoff_one = \
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) \
-	    > $(CI_OUT)/$(1).log 2>&1 || echo $(1) >> $(SIZE_FAILED)
+	while :; do \
+	    for slot in $$(seq $(SIGNOFF_SLOTS)); do \
+	        result=0; \
+	        flock -n -E 200 $(SLOT_DIR)/$$slot signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) \
+	            $(SIGNOFF_RECORD) --out $(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 || result=$$?; \
+	        [ $$result -eq 200 ] || break; \
+	    done; \
+	    [ $$result -eq 200 ] || break; \
+	    sleep 20; \
+	done; \
+	[ $$result -eq 0 ] || echo $(1) >> $(SIZE_FAILED)
 
 # $(call signoff_chain,SLICE CONFIG,TOP CONFIG,METAL CONFIG): in the background
 signoff_chain = \
-	{ $(call signoff_one,$(1)); $(call signoff_one,$(2)); $(call signoff_one,$(3)); } &
+	{ $(call signoff_one,$(1)); { $(call signoff_one,$(2)); } & { $(call signoff_one,$(3)); } & wait; } &
 
 SIZE_CONFIGS := $(SLICE_CONFIG) $(TOP_CONFIG) $(TOP_CONFIG)_meco1 \
                 $(SLICE_CONFIG)_1200 $(TOP_CONFIG)_1200 $(TOP_CONFIG)_1200_meco1
@@ -169,7 +183,7 @@ signoff:
 
 signoff-size: handoff
 	@status=0; \
-	mkdir -p $(CI_OUT); rm -f $(SIZE_FAILED); \
+	mkdir -p $(CI_OUT) $(SLOT_DIR); rm -f $(SIZE_FAILED); \
 	$(call signoff_chain,$(SLICE_CONFIG),$(TOP_CONFIG),$(TOP_CONFIG)_meco1) \
 	$(call signoff_chain,$(SLICE_CONFIG)_1200,$(TOP_CONFIG)_1200,$(TOP_CONFIG)_1200_meco1) \
 	wait; \
