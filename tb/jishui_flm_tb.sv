@@ -2841,6 +2841,63 @@ module jishui_flm_tb;
     read_status();
   endtask
 
+  // While fewer than 128 chips are in, a window past the written count or at
+  // n = 0 is an underrun even where d reads above 480. One user is swapped to
+  // n = 65000 with 200 samples written (d = 736), then to n = 0 with 500
+  // written (d = 500). Each entry into lost must set UNDERRUN alone.
+  task automatic test_first_lap_far();
+    int u;
+    int chips [2];
+    real start [2];
+    logic [15:0] mask;
+    logic [31:0] epoch;
+    logic [31:0] value;
+    longint k;
+    u = users - 1;
+    mask = 16'd1 << u;
+    chips = '{50, 75};
+    start = '{65000.3, 0.3};
+    prod_mode = 0;
+    read_status();
+    set_enable_wait(mask);
+
+    for (int round = 0; round < 2; round++) begin
+      // chips, with the user off in the second round
+      if (round == 1) set_enable_wait(16'd0);
+      for (int c = 0; c < chips[round]; c++) push_chip(u, random_chip());
+      wait_axis_idle();
+      if (round == 1) set_enable_wait(mask);
+      if (hist_count[gen_write][u] >= 128) fail($sformatf("bench: user %0d already has %0d chips", u, hist_count[gen_write][u]));
+
+      // segment at rate 0 for the epoch that the ring reads
+      ring_read(REG_EPOCH, epoch);
+      push_segment(u, make_segment(phase_of(start[round]), 0, 0, 3000, int'(epoch[7:0])));
+      wait_axis_idle();
+      strobe_after(last_accept_t, MIN_LEAD + 8, k);
+      wait_edge(k + SWAP_DELAY + LAG + 2);
+      if (!lost_certain[u] || lost_first_t[u] != live_since_t[u] || lost_kind[u] != ST_UNDERRUN) begin
+        fail($sformatf("bench: user %0d at sample %0d with %0d samples written is not an underrun from its swap",
+                       u, int'(start[round]), 4 * hist_count[gen_write][u]));
+      end
+
+      // flags once the event is in the ring domain
+      #(status_bound());
+      wait_ring(2);
+      ring_read(REG_UNDERRUN, value);
+      if (value !== {16'd0, mask}) begin
+        fail($sformatf("UNDERRUN reads %h after user %0d entered lost at sample %0d with %0d samples written, expected %h",
+                       value, u, int'(start[round]), 4 * hist_count[gen_write][u], {16'd0, mask}));
+      end
+      ring_read(REG_OVERRUN, value);
+      if (value !== 32'd0) begin
+        fail($sformatf("OVERRUN reads %h after user %0d entered lost at sample %0d with %0d samples written, expected 0",
+                       value, u, int'(start[round]), 4 * hist_count[gen_write][u]));
+      end
+      read_status();
+      if (round == 0) clear_status();
+    end
+  endtask
+
   task automatic test_queue_full();
     longint k;
     longint base;
@@ -3708,6 +3765,7 @@ module jishui_flm_tb;
       "reset_ring":    test_reset_ring();
       "reset_min":     test_reset_min();
       "underrun":      test_underrun();
+      "first_lap_far": test_first_lap_far();
       "queue_full":    test_queue_full();
       "epoch_spacing": test_epoch_spacing();
       "enable":        test_enable();
