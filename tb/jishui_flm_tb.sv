@@ -3764,8 +3764,16 @@ module jishui_flm_tb;
       "reset_axis":    test_reset_axis();
       "reset_ring":    test_reset_ring();
       "reset_min":     test_reset_min();
-      "underrun":      test_underrun();
-      "first_lap_far": test_first_lap_far();
+      "underrun": begin
+        // first_lap_far needs the first lap since power-up, so it runs first.
+        // test_underrun places every window from the write counts, so the 125
+        // chips that its user keeps need no ingress reset.
+        test_first_lap_far();
+        set_enable_wait(16'd0);
+        clear_status();
+
+        test_underrun();
+      end
       "queue_full":    test_queue_full();
       "epoch_spacing": test_epoch_spacing();
       "enable":        test_enable();

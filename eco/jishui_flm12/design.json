@@ -73,7 +73,6 @@
       "+test=reset_ring",
       "+test=reset_min",
       "+test=underrun",
-      "+test=first_lap_far",
       "+test=queue_full",
       "+test=epoch_spacing",
       "+test=enable",
