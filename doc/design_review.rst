@@ -105,9 +105,11 @@ review of the spare cells and the first metal-only ECO of release 1.2.
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | D1   | After an axis reset only samples 0 to Ws-1     | moderate  | Until 128 chips have been written after    | +test=reset_axis,                |
 |      | exist. A segment whose phase integer is 0 (or  |           | the axis reset, a window at n = 0 or past  | +test=reset_core (n = 0 and      |
-|      | 65535) reads d = Ws - n >= 3 as valid, so the  |           | the write count is an underrun. The flag   | n = 65535 before the first 128   |
-|      | window uses sample n-1, which was never        |           | survives a core reset with the chips.      | chips, n = 1 valid)              |
-|      | written, and the user outputs unknown data.    |           |                                            |                                  |
+|      | 65535) reads d = Ws - n >= 3 as valid, so the  |           | the write count is an underrun, and only   | n = 65535 before the first 128   |
+|      | window uses sample n-1, which was never        |           | an underrun, whatever d reads. The flag    | chips, n = 1 valid),             |
+|      | written, and the user outputs unknown data.    |           | survives a core reset with the chips.      | +test=underrun (n = 65000 and    |
+|      |                                                |           |                                            | n = 0 with d > 480 before the    |
+|      |                                                |           |                                            | first 128 chips, UNDERRUN alone) |
 +------+------------------------------------------------+-----------+--------------------------------------------+----------------------------------+
 | T1   | The plan gives a die height of 245.160 um but  | minor     | The floorplan script moves each slice row  | top_route_5 (detailed route with |
 |      | two slices of 118.800 um and a 7.128 um        |           | by up to 0.432 um for fin-grid and track   | no violation), make measure (pin |

@@ -192,11 +192,15 @@ SRAM model and are estimates.
 ====================== ======== ======== =========
 Figure                 Base     1.2 GHz  Run
 ====================== ======== ======== =========
-slice power            34.4 mW  35.4 mW  release_1
-slice drop, worst rail 0.41%    0.42%    release_1
-top drop, worst rail   0.61%    0.64%    release_1
-whole block power      158.5 mW 163.0 mW release_1
+slice power            34.4 mW  35.4 mW  release_4
+slice drop, worst rail 0.41%    0.42%    release_4
+top drop, worst rail   1.45%    1.51%    release_4
+whole block power      158.5 mW 162.9 mW release_4
 ====================== ======== ======== =========
+
+The top's worst node lies at the segment SRAMs' clock tap in the spine, where
+six clock buffers stand within 1 um of each other, 1.5 um west of the nearest
+M5 strap pair.
 
 ---------
 7. Scan
@@ -232,12 +236,12 @@ revisions.
 ====================================== ======================== ==============
 Item                                   Size                     Run
 ====================================== ======================== ==============
-die                                    177.066 um x 245.160 um  top_route_5
-spine                                  18.090 um wide           top_route_5
-west and east channels                 7.128 um wide            top_route_5
-slice, long edge vertical in R0        79.488 um x 118.800 um   slice_route_5
-slice cells                            37,560                   slice_route_5
-top cells, slices excluded             7,725                    top_route_5
+die                                    176.202 um x 245.160 um  release_4
+spine                                  18.090 um wide           release_4
+west and east channels                 7.128 um wide            release_4
+slice, long edge vertical in R0        79.056 um x 118.800 um   release_4
+slice cells                            37,864                   release_4
+top cells, slices excluded             7,871                    release_4
 ====================================== ======================== ==============
 
 The slices are placed R0 at north-west, MY at north-east, MX at south-west and
@@ -270,13 +274,14 @@ and their records are listed below.
 =========== =================================== ==================== ===========================
 Round       Changes                             Setup SS, hold FF    Record
 =========== =================================== ==================== ===========================
-slice, 1    23 cells swapped to SLVT, none      +26.0 ps, +4.9 ps    ``runs/eco_slice_1.rst``
-            added or moved (0% of 37,560)
-top, 1      none (0% of 7,725)                  +93.2 ps, +7.5 ps    ``runs/eco_top_1.rst``
+slice, 1    1 cell swapped in Vt, none added or  +25.1 ps, +10.6 ps   ``runs/release.rst``
+            moved (0% of 37,864)
+top, 1      none (0% of 7,871)                  +125.9 ps, +11.0 ps  ``runs/release.rst``
 =========== =================================== ==================== ===========================
 
-The slack figures are sign-off's at 833 ps in run release_1. Before the
-rounds the base read +4.7 ps in the slice and +91.9 ps at the top at 833 ps.
+The slack figures are sign-off's at 833 ps in run release_4. Before the
+rounds the flow read +22.5 ps in the slice and +128.8 ps at the top at
+833 ps.
 
 -----------------------------
 11. Sign-off of each revision
@@ -296,14 +301,14 @@ ports, the logic, the pins and their order, the outline and the clock tree.
 Its own goals are a period of at most 0.8334 ns and at most 3% of the base's
 placed cells added or moved.
 
-Both revisions are signed off at both levels. A ``make signoff`` from a
-fresh clone of release 1.0 (run release_1, recorded in ``runs/release.rst``)
-gave SIGNOFF PASS for all four configurations, and the project's own checks
-passed. The ``make signoff`` of release 1.1 (commit a35ae37, run release_2)
-builds both sizes side by side and gave SIGNOFF PASS for all eight
-configurations, with every own check of both sizes passing; its eight-user
-top reads +126.8 ps and +9.5 ps at 868 ps and +93.4 ps and +9.5 ps at
-833 ps, the figures of the top rebuilt with the tree stage's fixed tap order. ``signoff/pending`` lists no open item. The lane clock
+Both revisions are signed off at both levels. The ``make signoff`` of
+release 1.3 (commit 27ca2cc, run release_4, recorded in
+``runs/release.rst``) builds both sizes side by side and gave SIGNOFF PASS
+for all twelve configurations, with every own check of both sizes passing.
+Its eight-user slice reads +57.5 ps and +10.4 ps at 868 ps and +25.1 ps and
++10.6 ps at 833 ps, and its eight-user top +160.6 ps and +11.0 ps at 868 ps
+and +125.9 ps and +11.0 ps at 833 ps. ``signoff/pending`` lists no open
+item. The lane clock
 gate of a disabled user cannot be observed from the ports, so no test shows
 that its clock stops (Jishui-FLM Design Review, row M1).
 
@@ -340,12 +345,12 @@ routed databases, are listed below.
 ====================================== ======================== ===================
 Item                                   Size                     Run
 ====================================== ======================== ===================
-die                                    210.762 um x 297.000 um  flm12_top_route_4
-spine                                  18.090 um wide           flm12_top_route_4
-west and east channels                 7.128 um wide            flm12_top_route_4
-slice, long edge vertical in R0        96.336 um x 144.720 um   flm12_slice_route_2
-slice cells                            55,248                   flm12_slice_route_2
-top cells, slices excluded             10,451                   flm12_top_route_4
+die                                    210.762 um x 295.920 um  release_4
+spine                                  18.090 um wide           release_4
+west and east channels                 7.128 um wide            release_4
+slice, long edge vertical in R0        96.336 um x 144.180 um   release_4
+slice cells                            55,778                   release_4
+top cells, slices excluded             10,635                   release_4
 ====================================== ======================== ===================
 
 The slice's three SRAMs stand in one column on its west edge, and its 300
@@ -360,21 +365,19 @@ listed below. They rest on the typical-only SRAM model and are estimates.
 ====================== ======== ============== ==========================================
 Figure                 Base     1.2 GHz        Runs
 ====================== ======== ============== ==========================================
-slice power            51.8 mW  53.3 mW        flm12_slice_signoff_2,
-                                               flm12_slice_1200_signoff_1
-slice drop, worst rail 0.41%    0.43%          the same
-top drop, worst rail   0.61%    0.62%          flm12_top_signoff_3,
-                                               flm12_top_1200_signoff_1
-whole block power      230.5 mW 237.1 mW       the same
+slice power            51.8 mW  53.3 mW        release_4
+slice drop, worst rail 0.41%    0.42%          release_4
+top drop, worst rail   0.60%    0.61%          release_4
+whole block power      230.2 mW 236.7 mW       release_4
 ====================== ======== ============== ==========================================
 
-The derivative slice's 1.2 GHz revision took one ECO round of 8 Vt swaps
-(``runs/eco12_slice_1.rst``), and the top's one round of two hold buffers
-(``runs/eco12_top_1.rst``). The register that launches the top's
-``scan_out[8]`` has a clock tap of its own beside it, timed to the clk_core
-mean, since the register tree reaches the south end of the 297 um spine late;
-the clk_core port registers lie within 29.1 ps of the mean at SS, under the
-41.65 ps bar at 833 ps. The top's round takes the tree's non-default rule off
+The derivative slice's 1.2 GHz revision took one ECO round of 22 Vt swaps,
+two resized cells and one moved cell, and the top's one round of one added
+cell (run release_4, ``runs/release.rst``). The register that launches the
+top's ``scan_out[8]`` has a clock tap of its own beside it, timed to the
+clk_core mean, since the register tree reaches the south end of the 296 um
+spine late; the clk_core port registers lie within 27.6 ps of the mean at SS,
+under the 41.65 ps bar at 833 ps. The top's round takes the tree's non-default rule off
 the clock nets before its detailed route, which otherwise holds that rule's
 double spacing against wires that it routed itself
 (``runs/eco12_top_1.rst``, section 4); the routed 1.2 GHz top's clock nets
@@ -386,10 +389,10 @@ therefore carry no non-default rule in the database.
 
 From release 1.2 every level of both sizes carries spare gates, so that a
 functional fix after base-layer tape-out can be made in metal alone
-(Jishui-FLM Specification, Section 18). Release 1.2 is therefore a new base:
-the RTL and the synthesized netlists are release 1.1's, but every level was
-placed, given its tree and routed again. Release 1.1 rebuilds from its own
-commit.
+(Jishui-FLM Specification, Section 18). Release 1.3 is a new base of both
+sizes: its chip buffer's window check changed the slice's RTL, and every
+level was synthesized, placed, given its tree and routed again. Releases 1.2
+and 1.1 rebuild from their own commits.
 
 Each cluster is named ``spare_NN`` and holds ``spare_NN_inv0``,
 ``spare_NN_inv1``, ``spare_NN_buf0``, ``spare_NN_nand0``, ``spare_NN_nand1``,
@@ -423,7 +426,6 @@ the metal revision are the patched copy that ``make meco-sources`` writes to
 ``build/meco1/src``, with the design files of the four configurations beside
 it.
 
-The ``make signoff`` of release 1.2 (commit d6a2d08, run release_3) gave
+The ``make signoff`` of release 1.3 (commit 27ca2cc, run release_4) gave
 SIGNOFF PASS for all twelve configurations, and every own check of both
-sizes passed. ``signoff run --release`` gave SIGNOFF PASS on each of the
-twelve.
+sizes passed.

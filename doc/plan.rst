@@ -98,18 +98,21 @@ slices, which are black boxes there, and its two SRAMs as one cell each.
 =================== ===== =========== ========= ==============================
 ``USERS_PER_SLICE`` Users Slice cells Top cells Whole design (4 slices + top)
 =================== ===== =========== ========= ==============================
-2                   8     35,385      6,644     148,184
-3                   12    52,698      8,899     219,691
+2                   8     35,273      6,644     147,736
+3                   12    52,527      8,899     218,997
 4                   16    70,509      10,826    292,862
 =================== ===== =========== ========= ==============================
+
+The four-user row was synthesized once, when the size was chosen
+(``runs/two_users.rst``).
 
 Two users per slice come nearest to the planned size, so the block is built
 with two. The twelve-user derivative of Section 17 is built with three from
 the same RTL. The three-user layout came to about 232,000 cells as placed and
 routed (runs slice_route_3 and top_route_4). At two users the routed slice
-holds 37,560 cells, not counting its 1,408 tap cells, and the routed top
-7,725 (runs slice_route_5 and top_route_5), which makes
-4 x 37,560 + 7,725 = 157,965 cells.
+holds 37,864 cells with its 420 spare gates, not counting its 1,408 tap
+cells, and the routed top 7,871 (run release_4), which makes
+4 x 37,864 + 7,871 = 159,327 cells.
 
 No unit was reduced to reach this size. Every user keeps a chip buffer of 128
 chips. The segment store keeps its two 128 x 64 SRAMs with a queue region for
@@ -923,9 +926,9 @@ instead: a 1.08 um gap to the slice, the 8.36 um SRAM, a 1.08 um halo and a
 18.08 um, and the die width is snapped up to a whole number of sites
 (0.054 um), which makes the spine 18.09 um. A 5.4 um strip overflowed in
 global routing at the end of the column (run top_place_2). The
-die is 177.066 um by 245.160 um (43,410 um2), from two slices of 79.488 um and
+die is 176.202 um by 245.160 um (43,198 um2), from two slices of 79.056 um and
 the spine across, and two slices of 118.800 um and the channel down (run
-top_route_5).
+release_4).
 
 Each slice stands on the 27 nm fin grid with its M4 pins on the top's 48 nm
 tracks. The spine's rows end two sites (108 nm) short of each slice edge and
@@ -949,24 +952,24 @@ where A_sram = 2 x 8.36 x 33.6 = 561.8 um2, A_scan is the area that the swap
 to ``SDFHx1`` adds, A_tap is the tap cells' area and g is the cell area that
 placement, the clock tree and routing add. The floorplan script measures
 A_syn and A_scan on the synthesized netlist. At two users the slice
-synthesizes to 35,385 cells, with A_syn = 4,170 um2 and A_scan = 254 um2.
+synthesizes to 35,273 cells, with A_syn = 4,159 um2 and A_scan = 254 um2.
 The routed cells of the first two-user slice came to 1.05 times the scan
 netlist, and on g = 2%, the figure of the three-user slices, that slice read
 57.1% (run slice_route_4). With g = 5% the outline is
 
 .. code-block:: text
 
-   A_outline = ((4,170 + 254) x 1.05 + 79 + 562) / 0.56 = 9,443 um2
-   width     = 79.34 um, snapped to 79.488 um
-   height    = 119.01 um, snapped to 118.800 um
+   A_outline = ((4,159 + 254) x 1.05 + 78 + 562) / 0.56 = 9,417 um2
+   width     = 79.23 um, snapped to 79.056 um
+   height    = 118.85 um, snapped to 118.800 um
 
-where 79 um2 is the floorplan script's estimate of the taps (one every 25 um
+where 78 um2 is the floorplan script's estimate of the taps (one every 25 um
 of each row and three more, at 0.029 um2). The tapcell command places 1,408
-(41 um2). The outline is 9,443 um2 and routes at 55.5% (run slice_route_5).
+(41 um2). The outline is 9,392 um2 and routes at 56.2% (run release_4).
 
 The width is rounded to the nearest 0.432 um, which is on both the site and
 the M5 grid, and the height to the nearest pair of rows (0.54 um). CI holds the slice after global
-placement to 51 to 55%, around the 52.7% of this outline. The 1.2 GHz revision may add about one point on the
+placement to 51 to 55%, around the 53.3% of this outline. The 1.2 GHz revision may add about one point on the
 same outline.
 
 11.3 SRAMs in the slice
@@ -1214,7 +1217,7 @@ twelve users.
 
 The slice is again a rectangle at 3:2 that routes at 56% within one point. It
 is sized by the formula of Section 11.2 from its own synthesis. The floorplan
-script measures A_syn = 6,206.1 um2 and A_scan = 374.1 um2 (5,132 flip-flops
+script measures A_syn = 6,189.8 um2 and A_scan = 374.1 um2 (5,132 flip-flops
 swapped for ``SDFHx1``), and A_sram = 3 x 8.36 x 33.6 = 842.7 um2.
 
 The growth is g = 4%. The eight-user slice was sized with g = 5% and routed
@@ -1231,17 +1234,15 @@ g = 4% keeps it on target. The outline is
 
 .. code-block:: text
 
-   A_outline = ((6,206.1 + 374.1) x 1.04 + 105.8 + 842.7) / 0.56 = 13,914 um2
-   width     = 96.31 um, snapped to 96.336 um
-   height    = 144.47 um, snapped to 144.720 um
+   A_outline = ((6,189.8 + 374.1) x 1.04 + 105.6 + 842.7) / 0.56 = 13,883 um2
+   width     = 96.21 um, snapped to 96.336 um
+   height    = 144.31 um, snapped to 144.180 um
 
-where 105.8 um2 is the floorplan script's estimate of the taps (Section 11.2),
+where 105.6 um2 is the floorplan script's estimate of the taps (Section 11.2),
 made on the outline that it first sizes without them. The tapcell command
-places 1,878 taps (55 um2). The outline is 96.336 um by 144.720 um
-(13,941.7 um2), and the floorplan script expects it to route at 55.9%. With
-the eight-user slice's cell growth of 1.05 and the taps as placed, the same
-outline reads 56.0%. The routed slice read 55.6% (run
-flm12_slice_route_2). The 1.2 GHz revision keeps the outline and is held to
+places 1,871 taps (55 um2). The outline is 96.336 um by 144.180 um
+(13,889.7 um2), and the floorplan script expects it to route at 56.0%. The
+routed slice read 56.1% (run release_4). The 1.2 GHz revision keeps the outline and is held to
 the same band of 55 to 57% (Section 17.10).
 
 CI places the derivative slice as well. ``make ci-derivative`` runs global
@@ -1260,7 +1261,7 @@ outlines once the first routed slice and top have fixed them.
 17.4 SRAMs in the slice
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes occupy three equal horizontal bands of 48.24 um, lane 0 at the
+The lanes occupy three equal horizontal bands of 48.06 um, lane 0 at the
 south and lane 2 at the north. The three SRAMs stand in one column against
 the west edge, the outer long edge away from the spine. Each is MY, so that
 its M4 pin edge faces east toward its lane's datapath and the pins, and each
@@ -1270,14 +1271,14 @@ Their places are listed below.
 ===== ================ ============= ==========
 Lane  Band             Origin (x, y) Top
 ===== ================ ============= ==========
-0     0 to 48.24 um    0, 6.48 um    40.08 um
-1     48.24 to 96.48   0, 56.16      89.76
-2     96.48 to 144.72  0, 103.68     137.28
+0     0 to 48.06 um    0, 6.48 um    40.08 um
+1     48.06 to 96.12   0, 56.16      89.76
+2     96.12 to 144.18  0, 103.68     137.28
 ===== ================ ============= ==========
 
 Rows are cut 1.08 um north and south of each SRAM and 3.0 um on its pin side,
 as in the eight-user slice. With its halos each SRAM takes 35.76 um of the
-edge, so the column takes 3 x 35.76 = 107.3 um of the 144.72 um edge. The
+edge, so the column takes 3 x 35.76 = 107.3 um of the 144.18 um edge. The
 keep-outs leave 5.4 to 13.9 um of rows between the SRAMs and at the slice
 ends, and no SRAM is needed on the short edge.
 
@@ -1290,8 +1291,8 @@ slice's 263: one bit each of ``chip_wr_lane`` and ``seg_wr_lane``, one
 each of ``status_underrun`` and ``status_overrun``. Every signal pin, the
 clocks, resets and scan pins included, lies on the east edge in R0, the spine
 edge, on M4 and in the order of Section 11.4. The pins are spread over the
-144.720 um edge less 1.0 um at each end, 142.72 um, at a pitch of
-142.72 / 299 = 0.477 um, and each is snapped to a 48 nm M4 track. The user
+144.180 um edge less 1.0 um at each end, 142.18 um, at a pitch of
+142.18 / 299 = 0.476 um, and each is snapped to a 48 nm M4 track. The user
 buses (96 pins) lie about 33 to 78 um from the south end, which faces the die
 centre. The port registers are placed beside their pins, as in the eight-user
 slice.
@@ -1306,13 +1307,14 @@ against the limit of 10 um. By the formulas of Section 11.1 the die is
 
 .. code-block:: text
 
-   height = 2 x 144.720 + 7.128 = 296.568 um
+   height = 2 x 144.180 + 7.128 = 295.488 um
    width  = 2 x 96.336 + 18.090 = 210.762 um
-   area   = 62,505 um2
+   area   = 62,278 um2
 
 The fin and track alignment of the slices adds a little height at the die
-edges. With the 2 x 0.216 um of the eight-user die the height becomes
-297.000 um and the area 62,596 um2. Both are under the goal of 63,700 um2,
+edges, 0.108 um at the north edge and 0.324 um at the south, so the height
+becomes 295.920 um and the area 62,369 um2. Both are under the goal of
+63,700 um2,
 which is the die that four slices at the slice goal (97.30 um by 145.95 um)
 would make around the same spine and channel, 212.7 um by 299.0 um, rounded
 up.
@@ -1321,12 +1323,12 @@ By its own area the spine would be 9.4 um wide. The top's 8,893 synthesized
 cells (1,862 um2 with the SRAMs' outlines) grow to 2,282 um2 with 2,510 scan
 swaps and the tree (growth 1.16). The floorplan script spreads them at 56%
 over the spine and the channel between the slice rows, taking the channel
-(6.68 um) and the die height (296.12 um) before the slices are aligned to
+(6.68 um) and the die height (295.04 um) before the slices are aligned to
 the fin and track grids.
 
 .. code-block:: text
 
-   spine = (2,282 / 0.56 - 2 x 96.336 x 6.68) / 296.12 = 9.4 um
+   spine = (2,282 / 0.56 - 2 x 96.336 x 6.68) / 295.04 = 9.4 um
 
 The segment-store SRAM column sets the spine instead, at 18.090 um as in
 Section 11.1. The ``s_axis_`` pins stay on the west edge at the west
@@ -1399,13 +1401,13 @@ synthesized cells (37,560 from 35,385), so the derivative slice should hold
 about 56,000 placed cells, and a slice round may then change about 1,680. The
 three-user slice of run slice_route_3 held 55,451. By the same ratio at the
 top (7,725 from 6,644), the derivative top should hold about 10,300 and a top
-round may change about 310. The routed slice holds 55,248 placed cells and
-the routed top 10,451 (runs flm12_slice_route_2 and flm12_top_route_4), so a
-round may add or move 1,657 cells in the slice and 313 at the top.
+round may change about 310. The routed slice holds 55,778 placed cells and
+the routed top 10,635 (run release_4), so a round may add or move 1,673
+cells in the slice and 319 at the top.
 
 The 1.2 GHz slice keeps the base outline, and ``make measure-1200`` holds it
 to the base band of 55 to 57% (``SLICE_ROUTED_BAND``). The derivative's base
-is expected at 55.9 to 56.0% (Section 17.3), which leaves the rounds about
+is expected at 56.0% (Section 17.3), which leaves the rounds about
 one point, or 139 um2 of the outline, where the eight-user base at 55.5% left
 1.5 points. Upsized cells add area without counting in the 3% rule, so the
 record of each round reports the area of the cells that it adds and the area
@@ -1532,10 +1534,9 @@ netlist equal to the patched RTL's own synthesis, and runs the patched bench.
 
 The figures below are estimates until the source named replaces them. Each is
 marked where it is given. The routed slices replaced the growth g (5%) and the
-routed utilization (55.5%, run slice_route_5), and the derivative's routed
-slice and top replaced its utilization (55.6%), die (210.762 um by
-297.000 um) and placed cells (runs flm12_slice_route_2 and
-flm12_top_route_4).
+routed utilization (56.2%, run release_4), and the derivative's routed
+slice and top replaced its utilization (56.1%), die (210.762 um by
+295.920 um) and placed cells (run release_4).
 
 ====================================================================== ==========================
 Figure                                                                 Source

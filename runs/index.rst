@@ -60,6 +60,18 @@ meco1_top_1           metal ECO        +105.6    0         +6.7   0        0    
 meco1_top_1200_1      metal, 833 ps    +70.5     0         +6.8   0        0     7,880        1,239
 meco1_top12_1         metal ECO        +187.1    0         +7.6   0        0     10,638       1,670
 meco1_top12_1200_1    metal, 833 ps    +152.1    0         +7.6   0        0     10,638       1,670
+release4_slice        GDS and views    +57.5     0         +10.4  0        0     37,864       4,671
+release4_top          GDS and views    +160.6    0         +11.0  0        0     7,871        1,238
+release4_eco_slice    ECO, 833 ps      +25.1     0         +10.6  0        0     37,864       4,671
+release4_eco_top      ECO, 833 ps      +125.9    0         +11.0  0        0     7,871        1,238
+release4_meco_top     metal ECO        +160.9    0         +11.0  0        0     7,871        1,238
+release4_meco_1200    metal, 833 ps    +126.2    0         +11.0  0        0     7,871        1,238
+release4_slice12      GDS and views    +25.8     0         +9.4   0        0     55,778       6,899
+release4_top12        GDS and views    +147.3    0         +7.9   0        0     10,635       1,670
+release4_eco_slice12  ECO, 833 ps      +25.4     0         +9.4   0        0     55,778       6,899
+release4_eco_top12    ECO, 833 ps      +112.3    0         +8.7   0        0     10,636       1,670
+release4_meco_top12   metal ECO        +147.3    0         +7.8   0        0     10,635       1,670
+release4_meco12_1200  metal, 833 ps    +112.3    0         +8.7   0        0     10,636       1,670
 ===================== ================ ========= ========= ====== ======== ===== ============ ================
 
 Records:
@@ -91,7 +103,9 @@ Records:
   PASS).
 - :doc:`release` covers release_1, release_2 and release_3, the ``make
   signoff`` runs from fresh clones of the release 1.0, 1.1 and 1.2 commits,
-  and the ``signoff run --release`` runs of release 1.2 (rel_*).
+  the ``signoff run --release`` runs of release 1.2 (rel_*), and release_4,
+  the new bases of release 1.3 (rows release4_*, figures from its sign-off
+  runs) with their ``--release`` runs.
 - :doc:`twelve_users` covers the twelve-user derivative: flm12_slice_route_1
   (chains that return north, the slew miss of its sign-off run
   flm12_slice_signoff_1) and flm12_slice_route_2 (SIGNOFF PASS in

@@ -366,3 +366,198 @@ The lock check reads ``N/A`` in a clone outside the project folder; in the
 project's checkout ``signoff lock`` passes. The pass that gave the figures
 above rebuilt no stage; the stages were built by the first pass of the same
 clone and commit.
+
+Release 1.3 (run release_4)
+===========================
+
+Release 1.3 mends the window check of the chip buffer. Until 128 chips have
+been written after an axis reset, a window at n = 0 or past the write count
+is an underrun, whatever the distance d reads (Jishui-FLM Specification,
+Section 6.3). The check set ``too_close`` for such a window through
+``before_start``, but took ``too_far`` from the distance alone, so a window
+with d > 480 in the first lap registered both flags, and its one entry into
+lost raised ``UNDERRUN`` and ``OVERRUN`` together. ``too_far`` is now
+qualified by ``!before_start`` (commit 16beb9b), and windows after the first
+128 chips are judged as before.
+
+The bench's ``underrun`` run now starts from power-up with both cases of the
+rule on the last user: 50 chips (Ws = 200) and a segment at n = 65000
+(d = 736), then, with the user disabled, 75 more chips (Ws = 500) and, with
+it enabled again, a segment at n = 0 (d = 500). Each case expects the user
+lost from its first aligned sample as an underrun, ``UNDERRUN`` with that
+user's bit alone and ``OVERRUN`` at 0. On the chip buffer before the mend the
+run fails at both sizes with nine errors, among them::
+
+   ERROR at 656.237 ns: OVERRUN reads 00000080 after user 7 entered lost at sample 65000 with 200 samples written, expected 0
+   ERROR at 1516.237 ns: OVERRUN reads 00000080 after user 7 entered lost at sample 0 with 500 samples written, expected 0
+
+(user 11 and ``00000800`` at twelve users), and on the mended RTL it passes at
+both sizes. A first form of the test ran as a thirteenth bench run, which
+sign-off's design check refuses (twelve runs at most), so it runs at the
+start of the ``underrun`` run. Its user then enters ``test_underrun`` with
+125 chips written, and in that test's first round it overflows after its
+first lap rather than during it; the other overrun users still cover the
+first lap.
+
+The change is in the slice, so every level and revision of both sizes was
+built again from RTL in a new run, and release 1.3 is a new base for both
+sizes. The mend was not made in the spare gates of release 1.2: that
+release's routed databases were not on this machine and would have had to be
+rebuilt first, and a metal change in the slice changes its views, so every
+top would have been finished, given its views and signed off again in either
+case. The 1.2 GHz rounds and metal revision 1 run on the new bases by the
+same scripts, and no ECO or metal script has been left unused.
+
+Run release_4 was made in a fresh clone with HOME set to an empty folder
+and the rest of the session's environment kept, at the Makefile's defaults.
+It ran what ``make signoff`` runs, in two steps for each size: ``make
+shared-files``, then for each size ``make -j 2 USERS_PER_SLICE=N handoff``
+and, once that had ended, ``make -j 2 USERS_PER_SLICE=N signoff-size``. The
+clone was made at commit 16beb9b, which holds the mend, and was moved on to
+commit 27ca2cc before the first sign-off run. The commits between them
+change only the bench, the design files' run lists, the documents and the
+Makefile's sign-off recipe, which no layout stage reads, and ``make
+shared-files`` then rebuilt the metal revision's patched sources. No
+``signoff-size`` rebuilt a stage (no stamp reported changed inputs).
+
+The eight-user size's layout took 117 minutes (7,029 s) and its sign-off
+runs and own checks 61 minutes; the derivative's layout took 149 minutes
+(8,936 s) and its sign-off and own checks 92 minutes. The sign-off runs
+of both sizes shared four places (``SIGNOFF_SLOTS``), and each revision's
+base top and metal revision ran side by side once its slice had ended. The
+console excerpt is ``runs/excerpts/release_4.txt``.
+
+1. Sign-off
+-----------
+
+All twelve configurations gave SIGNOFF PASS. Their main figures are listed
+below.
+
+=========================== ======= ====== ========= ======== ===== ======== =======
+Configuration               Verdict Checks Setup SS  Hold FF  Drop  Power    Slew TT
+=========================== ======= ====== ========= ======== ===== ======== =======
+``flm_slice``               PASS    27     +57.5 ps  +10.4 ps 0.41% 34.4 mW  24.7 ps
+``jishui_flm``              PASS    28     +160.6 ps +11.0 ps 1.45% 158.5 mW 38.2 ps
+``jishui_flm_meco1``        PASS    29     +160.9 ps +11.0 ps 1.45% 158.5 mW 38.2 ps
+``flm_slice_1200``          PASS    28     +25.1 ps  +10.6 ps 0.42% 35.4 mW  24.7 ps
+``jishui_flm_1200``         PASS    29     +125.9 ps +11.0 ps 1.51% 162.9 mW 38.2 ps
+``jishui_flm_1200_meco1``   PASS    29     +126.2 ps +11.0 ps 1.51% 162.9 mW 38.2 ps
+``flm12_slice``             PASS    27     +25.8 ps  +9.4 ps  0.41% 51.8 mW  33.0 ps
+``jishui_flm12``            PASS    28     +147.3 ps +7.9 ps  0.60% 230.2 mW 40.6 ps
+``jishui_flm12_meco1``      PASS    29     +147.3 ps +7.8 ps  0.60% 230.2 mW 40.6 ps
+``flm12_slice_1200``        PASS    28     +25.4 ps  +9.4 ps  0.42% 53.3 mW  33.0 ps
+``jishui_flm12_1200``       PASS    29     +112.3 ps +8.7 ps  0.61% 236.7 mW 40.6 ps
+``jishui_flm12_1200_meco1`` PASS    29     +112.3 ps +8.7 ps  0.61% 236.7 mW 40.6 ps
+=========================== ======= ====== ========= ======== ===== ======== =======
+
+The drop is the worst rail's, and power is the sustained workload's at TT,
+for the slice alone and for the whole block at the top. Both rest on the
+typical-only SRAM model and are estimates. The record check read N/A in
+every run, since each wrote its figures to the clone's ``runs/signoff.csv``,
+which is committed from this run.
+
+Against release 1.2, the figures changed as listed below (sign-off's, from
+the recorded rows of each release).
+
+========================= ==================== ==================== ======================== ==================
+Configuration             Setup SS             Hold FF              Synthesized, sign-off    Die or outline
+========================= ==================== ==================== ======================== ==================
+``flm_slice``             +42.4 to +57.5 ps    +6.1 to +10.4 ps     35,383 to 35,271         9,443 to 9,392 um2
+``flm_slice_1200``        +26.5 to +25.1 ps    +6.0 to +10.6 ps     the same                 the same
+``jishui_flm``            +105.3 to +160.6 ps  +6.7 to +11.0 ps     6,638, unchanged         43,410 to 43,198 um2
+``jishui_flm_1200``       +70.5 to +125.9 ps   +6.8 to +11.0 ps     the same                 the same
+``flm12_slice``           +42.1 to +25.8 ps    +8.7 to +9.4 ps      52,695 to 52,524         13,942 to 13,890 um2
+``flm12_slice_1200``      +25.4 to +25.4 ps    +8.9 to +9.4 ps      the same                 the same
+``jishui_flm12``          +187.1 to +147.3 ps  +7.5 to +7.9 ps      8,893, unchanged         62,596 to 62,369 um2
+``jishui_flm12_1200``     +152.1 to +112.3 ps  +7.6 to +8.7 ps      the same                 the same
+========================= ==================== ==================== ======================== ==================
+
+The synthesized slices are 112 and 171 cells smaller than before, so each
+slice's outline, sized from its synthesized area (Jishui-FLM Specification,
+Section 11.2), came out one grid step smaller: the eight-user slice 0.432 um
+narrower (79.056 um) and the derivative 0.54 um shorter (144.180 um), and
+each top die follows. Every level was then placed, given its tree and routed
+on the new outlines.
+
+The eight-user top's static drop rose from 0.61% to 1.45% (1.51% at
+1.2 GHz), under the 2% limit. Its worst node is the segment SRAMs' clock
+tap in the spine, where the tree stage put six SLVT clock buffers (a
+``BUFx16f``, a ``BUFx12f`` and four ``BUFx4``) within 1 um of each other at
+x = 84.5 to 85.4 um, y = 50.0 to 52.1 um, 1.5 um west of the nearest M5 strap
+pair (x = 86.8 um). Drop in that row reached 10.1 mV on VSS against about
+4 mV elsewhere in the spine::
+
+   drop/VDD 1.3919 % (at most 2), 9.74 mV at clk_core_sram_tap (85.806, 50.76)
+   drop/VSS 1.4471 % (at most 2), 10.1 mV at clk_core_sram_tap (85.806, 50.49)
+
+The derivative top's tap cluster stands on an M5 pair (x = 102.1 to
+103.0 um, the pair at 102.9 um), and its worst node is the SRAM at 0.60%.
+The tree stage places the tap without regard to the straps; this stays open.
+
+2. 1.2 GHz rounds and metal revision 1
+--------------------------------------
+
+Each 1.2 GHz level took one round from its routed base, by the scripts that
+made the rounds of release 1.2. The changes and the flow's setup slack at
+833 ps before the round are listed below, from each round's
+``round_1_changes.rpt`` and ``round_1_start.rpt``.
+
+================ ====================================== ===================== ================
+Level            Changes                                Share added or moved  Setup before
+================ ====================================== ===================== ================
+``flm_slice``    1 Vt swap                              0% of 37,864          +22.5 ps
+``jishui_flm``   none                                   0% of 7,871           +128.8 ps
+``flm12_slice``  22 Vt swaps, 2 resized, 1 moved,       0.00% of 55,778       -9.2 ps
+                 4 nets rerouted
+``jishui_flm12`` 1 cell added, 2 nets rerouted          0.01% of 10,635       +112.3 ps
+================ ====================================== ===================== ================
+
+Metal revision 1 used 26 spare gates in 6 clusters at eight users (the
+farthest 4.5 um from the response register's centre) and 28 in 7 clusters at
+twelve (10.0 um), added 26 and 28 nets, and rerouted 59 and 57 nets at eight
+users and 55 and 34 at twelve (base and 1.2 GHz), by
+``reports/meco1_wires.rpt`` of each. Among the rerouted nets are clock
+repeater outputs, as in release 1.2 (``runs/meco1_8.rst``).
+
+3. Release bars
+---------------
+
+``signoff run --release`` was run in the clone on each configuration once its
+``--record`` run had ended, in the same four places (runs rel_*). Those of
+``flm_slice`` and ``flm_slice_1200`` gave SIGNOFF PASS, with the record
+check passing against the rows that the release run had written. The runs
+of the other ten configurations had not ended when this record was
+written.
+
+4. Own checks
+-------------
+
+Every own check passed on every base, 1.2 GHz and metal revision of both
+sizes. Each cell below gives the base, the 1.2 GHz revision and the two metal
+revisions of its size, which share the base's and the 1.2 GHz round's slices.
+
+============================ ================================== ==================================
+Check                        Eight users                        Twelve users
+============================ ================================== ==================================
+measure, slice               20 passed in both revisions,       20 passed in both revisions,
+                             56.2% routed, SLVT 0.6% in both    56.1% routed, SLVT 0.6% in both
+measure, top                 31 passed in all four, SLVT 1.5%,  31 passed in all four, SLVT 1.5%,
+                             six clusters within 20 um          six clusters within 20 um
+scan-sim, slice and top      9 and 29 passed in all four        9 and 29 passed in all four
+four-state                   28 passed (base), 30 (metal)       28 passed (base), 30 (metal)
+flat timing, 4 sessions      28 passed in all four              28 passed in all four
+flat setup SS, hold FF, base +57.5 and +10.4 ps at 868 ps,      +25.8 and +8.7 ps at 868 ps,
+                             +25.1 and +10.6 ps at 833 ps       +25.4 and +8.7 ps at 833 ps
+============================ ================================== ==================================
+
+The four-state simulation runs on the synthesized netlists, of the base RTL
+and of the patched RTL, so it runs once for the base revisions and once for
+the metal revisions of each size. Flat timing of the metal revisions reads
+the same slack as their bases.
+
+5. Not run or not compared
+--------------------------
+
+The lock check reads ``N/A`` in a clone outside the project folder; in the
+project's checkout ``signoff lock`` passes. No development build of this
+commit was made, so the layouts were not compared with a second build.
