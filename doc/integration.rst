@@ -428,4 +428,5 @@ it.
 
 The ``make signoff`` of release 1.3 (commit 27ca2cc, run release_4) gave
 SIGNOFF PASS for all twelve configurations, and every own check of both
-sizes passed.
+sizes passed. ``signoff run --release`` gave SIGNOFF PASS on each of the
+twelve.

@@ -1420,12 +1420,11 @@ most 28% after the ECO rounds, as in the eight-user design (Section 14).
 18. Spare cells and metal revision 1
 -------------------------------------------
 
-Release 1.2 carries spare gates at every level of both sizes, so that a
-functional fix after base-layer tape-out can be made in metal alone. The RTL
-and the synthesized netlists are those of release 1.1, but every level is
-placed, given its tree and routed again with the spares, so release 1.2 is a
-new frozen base. The 1.2 GHz rounds and the metal ECO start from the spared
-bases, and release 1.1 rebuilds from its own commit.
+Every level of both sizes carries spare gates, from release 1.2 on, so that
+a functional fix after base-layer tape-out can be made in metal alone. The
+1.2 GHz rounds and the metal ECO start from the spared bases. Release 1.3,
+whose chip buffer changed the slice's RTL, is a new frozen base of both
+sizes, and releases 1.2 and 1.1 rebuild from their own commits.
 
 18.1 Clusters
 ~~~~~~~~~~~~~

@@ -523,11 +523,34 @@ repeater outputs, as in release 1.2 (``runs/meco1_8.rst``).
 ---------------
 
 ``signoff run --release`` was run in the clone on each configuration once its
-``--record`` run had ended, in the same four places (runs rel_*). Those of
-``flm_slice`` and ``flm_slice_1200`` gave SIGNOFF PASS, with the record
-check passing against the rows that the release run had written. The runs
-of the other ten configurations had not ended when this record was
-written.
+``--record`` run had ended, in the places of the release run (runs rel_*).
+The two derivative slices ran in two places of their own beside the four
+derivative tops, so that six sign-off runs shared the machine for about 25
+minutes. Each of the twelve gave SIGNOFF PASS, as listed below, and the
+record check passed in each against the rows that the release run had
+written, which are the committed ``runs/signoff.csv``.
+
+=========================== ======= ====== ========= ======== ===== ======== =======
+Configuration               Verdict Checks Setup SS  Hold FF  Drop  Power    Slew TT
+=========================== ======= ====== ========= ======== ===== ======== =======
+``flm_slice``               PASS    28     +57.5 ps  +10.4 ps 0.41% 34.4 mW  24.7 ps
+``jishui_flm``              PASS    29     +160.6 ps +11.0 ps 1.45% 158.5 mW 38.2 ps
+``jishui_flm_meco1``        PASS    30     +160.9 ps +11.0 ps 1.45% 158.5 mW 38.2 ps
+``flm_slice_1200``          PASS    29     +25.1 ps  +10.6 ps 0.42% 35.4 mW  24.7 ps
+``jishui_flm_1200``         PASS    30     +125.9 ps +11.0 ps 1.51% 162.9 mW 38.2 ps
+``jishui_flm_1200_meco1``   PASS    30     +126.2 ps +11.0 ps 1.51% 162.9 mW 38.2 ps
+``flm12_slice``             PASS    28     +25.8 ps  +9.4 ps  0.41% 51.8 mW  33.0 ps
+``jishui_flm12``            PASS    29     +147.3 ps +7.9 ps  0.60% 230.2 mW 40.6 ps
+``jishui_flm12_meco1``      PASS    30     +147.3 ps +7.8 ps  0.60% 230.2 mW 40.6 ps
+``flm12_slice_1200``        PASS    29     +25.4 ps  +9.4 ps  0.42% 53.3 mW  33.0 ps
+``jishui_flm12_1200``       PASS    30     +112.3 ps +8.7 ps  0.61% 236.7 mW 40.6 ps
+``jishui_flm12_1200_meco1`` PASS    30     +112.3 ps +8.7 ps  0.61% 236.7 mW 40.6 ps
+=========================== ======= ====== ========= ======== ===== ======== =======
+
+Every figure of the four configurations whose reports were compared
+(``flm_slice``, ``jishui_flm``, ``jishui_flm12`` and
+``jishui_flm12_1200_meco1``) equals that of its ``--record`` run, apart from
+the bench's simulation time, and the table's figures are equal in all twelve.
 
 4. Own checks
 -------------

@@ -22,7 +22,7 @@ Run release_4 (`runs/release.rst`) built both sizes from RTL in a fresh clone wi
 | `jishui_flm12_meco1` | +147.3 ps | +7.8 ps | 28 (10.0 um) | 55 | 40.6 ps |
 | `jishui_flm12_1200_meco1` | +112.3 ps | +8.7 ps | 28 (10.0 um) | 34 | 40.6 ps |
 
-- `signoff run --release` on the release build: SIGNOFF PASS for `flm_slice` and `flm_slice_1200`; the runs of the other ten configurations had not ended at this commit (runs rel_*, `runs/release.rst`).
+- `signoff run --release` on the release build: SIGNOFF PASS on each of the twelve configurations, its record check included (runs rel_*, `runs/release.rst`).
 - `signoff/pending` lists nothing.
 
 Open:
@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). For metal revision 1 it applies the patches to a copy of the sources and runs `signoff run --only lock,design,bench` on `jishui_flm_meco1`. The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. Dry runs of `.ci/run` on fresh clones took 23.5 and 18.3 minutes on a machine busy with layout runs, 28.4 minutes on commit cb87a26, with the spare stage and the metal revision's bench, beside four sign-off runs, 20.2 minutes on commit d489408 beside the release run, and 22.2 minutes on commit 27ca2cc beside the layout run of release 1.3.
+It runs `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels of the eight-user design, the slice flow through global placement with its own checks (unconstrained endpoints, constraints that match nothing, macro legality, supply connections), `signoff run --early` on the stitched slice and on the synthesized top, the floorplan and scan check on the stitched slice, the model's checks, and the tests that show the project's own checks failing on broken inputs. For the twelve-user derivative it runs `signoff run --only lock,design,bench` at both levels, the slice through global placement, `signoff run --early` on the stitched slice and on the synthesized top, and the floorplan and scan check on the stitched slice (51 to 55%). For metal revision 1 it applies the patches to a copy of the sources and runs `signoff run --only lock,design,bench` on `jishui_flm_meco1`. The derivative's coverage and mutants (about nine minutes) run in `make signoff`, not in CI. Dry runs of `.ci/run` on fresh clones took 23.5 and 18.3 minutes on a machine busy with layout runs, 28.4 minutes on commit cb87a26, with the spare stage and the metal revision's bench, beside four sign-off runs, 20.2 minutes on commit d489408 beside the release run, 22.2 minutes on commit 27ca2cc beside the layout run of release 1.3, and 18.7 minutes on commit 85b54b5 beside its release-bar runs.
 
 Each target builds one size, the eight-user design by default and the derivative with `USERS_PER_SLICE=3`, except `make` and `make signoff`, which build both side by side. Other targets:
 
